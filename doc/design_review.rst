@@ -1,0 +1,194 @@
+=============
+Design review
+=============
+
+The plan was checked against the specification's targets by working concrete
+cases through it before the units were written, and only faults that could be shown with a failing case are
+listed. R1 to R14 come from the review of the plan. S1 to S6 come from a
+second review of the interface decisions taken when the units were split.
+Every fix is in the design specification and the interface specification. The covering tests
+are planned runs of the testbench (named by their ``+test`` value), proofs of
+the schedule generator and sign-off checks. None of them has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 25 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - With no logic before the port flops, ``pose_tready`` reaches a flop
+       only at the edge where beat 0 is taken, so beat 0 is sent twice or
+       lost. ``ahb_hreadyout`` in the first data-phase cycle is a fixed
+       default, so a read ends without data or an IDLE gets a wait state.
+     - Outputs come from flops, and handshake inputs may feed the port flops'
+       next-state logic within their budgets. ``ahb_hreadyout`` is high and
+       OKAY in reset.
+     - ``workload`` and ``frames`` with random ``pose_tready`` stalls,
+       ``ahb`` with IDLE, back-to-back and burst traffic, the protocol
+       assertions, and sign-off port budgets
+   * - R2
+     - serious
+     - With a two-flop synchronizer on ``hresetn`` the slave is still in
+       reset at the first two ``hclk`` edges after release. A NONSEQ that
+       the master issues at the first edge is dropped and its write is lost.
+     - ``hresetn`` is used directly as a synchronous reset.
+     - ``fabric_reset``, accesses in the first, second and third ``hclk``
+       cycle after ``hresetn``, alone and with ``rst_n``
+   * - R3
+     - moderate
+     - A core reset just after the core raises the acknowledge clears the
+       read-data holding register. The fabric sees the acknowledge first and
+       ends the read OKAY with data 0.
+     - The holding register has no reset. Only the acknowledge is reset.
+     - ``read_crossing``, ``rst_n`` in each ``clk`` cycle of a read crossing
+   * - R4
+     - moderate
+     - The stopping-table index reaches 128 on an outlier-free frame (always
+       with N = 3). Entry 128 reads a candidate pose word as an iteration
+       limit.
+     - The index is clamped to 127.
+     - model tests, and ``frames`` with N = 3 and an outlier-free frame
+   * - R5
+     - moderate
+     - A seed of 0 locks xorshift32 at 0, so every draw is 0. A zero reset
+       value would break every frame after a core reset.
+     - A written 0 is replaced by a fixed nonzero seed, and the reset value
+       is nonzero.
+     - ``ahb`` (seed written as 0) and ``frames`` (seed at its reset value)
+   * - R6
+     - moderate
+     - After a core reset in mid-frame the rest of the frame is taken as a
+       frame. When the cut falls on a correspondence boundary the engine
+       returns a wrong pose with status OK.
+     - ``match_tuser`` marks the first beat. After a core reset beats are
+       discarded until one with ``tuser``, and a ``tuser`` inside a frame ends
+       it as malformed.
+     - ``core_reset``, cuts at and between correspondence boundaries, and
+       ``malformed``
+   * - R7
+     - moderate
+     - The solve needs more than 32 registers. The 21 words shared by all
+       poses and the 11 of the pose being built fill the file, and the other
+       pending depth triples add 9.
+     - The solver spills register pairs to rows 0x60 to 0x6F, scheduled by
+       the generator against the load and RAM ports.
+     - generator proof for every cycle, and its failure on a deliberately
+       over-full routine
+   * - R8
+     - moderate
+     - A reject that only stops new points lets the rejected pose's started
+       points issue for 44 more cycles. They collide with the next pose's
+       (4 FMAs on 3 lanes, 11 reads on 8 ports, 5 writes on 4 ports).
+     - A reject squashes every unissued operation and load of the pose. Only
+       the FMA pipes and the compare drain.
+     - generator proof at every reject residue, and ``workload`` with the
+       register file's same-address assertion active
+   * - R9
+     - moderate
+     - A scoring rate measured over a whole pose includes about 60 cycles of
+       loads, fill and drain, so it reads 5.06 to 5.58 and never meets 5.
+     - The figure is the steady-state interval of a surviving pose, and the
+       per-pose overhead is reported on its own.
+     - ``workload`` figures, goal checked at sign-off
+   * - R10
+     - minor
+     - A ``match_tready`` flop lets the first beat of the next frame in one
+       cycle after ``tlast``.
+     - The ``tlast`` handshake clears the tready flop in the same cycle.
+     - ``frames``, next frame offered back to back with ``tlast``
+   * - R11
+     - minor
+     - If the hypothesis RAM window closes when the next frame's ingest
+       starts, back-to-back frames leave the log unreadable and the table
+       unwritable.
+     - The RAM is busy only from frame completion to the result, and HOLD
+       keeps the next frame out until ``irq`` is cleared.
+     - ``window``, accesses during ingest, during a job and with HOLD
+   * - R12
+     - minor
+     - A 40 ps early SRAM clock at SS is about 24 ps at FF, which leaves no
+       hold slack against the macros' 50 ps on about 920 inputs.
+     - The lead is at least 35 ps at FF, set by script and read at FF.
+     - sign-off hold at FF, and the count of hold buffers on SRAM inputs in
+       the run record
+   * - R13
+     - minor
+     - ``LANES`` chosen on the synthesized count misses the placed-cell
+       target, since scan, hold and repair add 10 to 15%.
+     - Cells are counted at synthesis and at first placement, and ``LANES``
+       is set on the placed count.
+     - run record of the trial netlist with both counts
+   * - R14
+     - moderate
+     - A job before software writes the stopping table reads an unwritten
+       row, which is X in four-state simulation. A 32-bit write cannot update
+       half of a 64-bit row without a write mask.
+     - TABLE_LOADED, cleared by ``rst_n``, keeps the limit at MAX_ITER until
+       set. Window writes are read-modify-write.
+     - ``frames`` (job before the table is loaded), the four-state simulation
+       after reset, and ``ahb`` (each half of a row)
+   * - S1
+     - moderate
+     - A core reset cuts a result packet after beat 3. A tracker that counts
+       beats takes the first beats of the next packet as the missing ones
+       and accepts a wrong pose.
+     - ``pose_tuser`` marks beat 0, so the tracker drops an unfinished
+       packet.
+     - ``core_reset``, reset in mid-packet and the next packet's
+       ``pose_tuser``
+   * - S2
+     - serious
+     - ``hresetn`` used directly but left untimed reaches some fabric flops
+       before the release edge and others after it. The first address phase
+       after release is then taken by half the slave.
+     - ``hresetn`` is a synchronous input, timed with the AHB input budget to
+       every fabric flop.
+     - sign-off timing of ``hresetn``, and ``fabric_reset`` first-cycle
+       accesses
+   * - S3
+     - moderate
+     - ``hresetn`` during a write crossing clears the address and data
+       registers while the core half, still seeing the request, performs the
+       access. It writes 0 to CTRL instead of the addressed register.
+     - The request registers have no reset and are loaded only for a new
+       request.
+     - ``fabric_reset``, ``hresetn`` in each cycle of a register write and of
+       a RAM read-modify-write
+   * - S4
+     - moderate
+     - An asynchronously asserted ``rst`` reaches the synchronous reset logic
+       of every flop. An ``rst_n`` edge near a ``clk`` edge resets some flops
+       a cycle before others, and the asynchronous gating of ``match_tready``
+       and ``pose_tvalid`` puts a path from ``rst_n`` onto output ports.
+     - ``reset_sync`` synchronizes both edges, and the port flops are cleared
+       by the synchronized reset.
+     - ``core_reset`` and ``min_resets``, and sign-off timing and crossing
+       checks
+   * - S5
+     - minor
+     - A THR2 or SPRT write during a job changes the threshold between two
+       poses, so the result matches neither setting.
+     - The job settings are copied at the frame-ending handshake, and writes
+       apply to the next frame.
+     - ``frames``, configuration written during a job
+   * - S6
+     - moderate
+     - With the RAM's owner decided per cycle, a table write that starts just
+       before the frame completes is cut between its read and its write. Half
+       the row is lost while the response is OKAY.
+     - Ownership is decided when an access starts. An access that started
+       finishes, and the sequencer takes the RAM after it.
+     - ``window``, table write just before the frame completes
+
+The review found these parts sound: the scoring slot budget, the register-file
+read and FMA stage budgets at SS, the one-cycle SPRT loop, the SRAM read path,
+the load path from the bank channels, utilization and aspect ratio, the pin
+counts per edge, and both resets alone through the four-phase handshake. The
+IR drop could be shown neither to pass nor to fail from the plan, so the
+strap pitches are derived in the design specification (section Power
+grid).

@@ -1,0 +1,421 @@
+==================================
+p3p_ransac design specification
+==================================
+
+``p3p_ransac`` is the P3P pose RANSAC engine of the headset SoC, built as one
+flat hard macro in ASAP7 for a core clock of 850 MHz. When tracking is lost
+it relocalizes the headset against the stored map within one frame. It stores
+up to 1,024 correspondences, draws PROSAC triples, solves P3P on a statically
+scheduled FP32 datapath, scores every candidate pose under SPRT and sends the
+best pose to the tracker. The ports, registers, packet and memory map are
+specified in the interface specification, and the faults found in the plan
+are kept in the design review.
+
+The macro is flat. The register file and the lanes form one region of the
+layout, so every register-file path is timed as a plain flop-to-flop path
+with no boundary budget.
+
+Units
+=====
+
+================================================  ====================================================================
+Unit                                              Function
+================================================  ====================================================================
+``match_ingest``                                  stream slave, port register slice, beat assembly, bank writes, frame checks
+``corr_store``                                    four 256x64 bearing banks and four 256x128 point banks
+``prosac_sampler``                                xorshift32, multiply-high, draw-set growth, triples, scoring order
+``sequencer``                                     microcode ROM, loop counters, issue, branches on compare and SPRT flags
+``regfile``                                       32 x 32-bit standard-cell register file, 8 read and 4 write ports
+``fma_lane`` (``LANES`` copies)                   FP32 fused multiply-add, four execute stages
+``fdivsqrt``                                      FP32 divide and square root, one operation in flight
+``fcmp``                                          compare, min, max, select, absolute value, float to integer
+``sprt_unit``                                     Q8.16 log-likelihood ratio, inlier count, early reject
+``hyp_store``                                     256x64 SRAM for the stopping table, poses, spill rows and log
+``pose_emit``                                     stream master for the result packet, ``irq``
+``ahb_slave``, ``cdc_handshake``, ``cfg_regs``    AHB-Lite slave, the one crossing, configuration and job copy
+================================================  ====================================================================
+
+Technology cells are reached only through wrappers: ``sram_sp_256x64`` and
+``sram_sp_256x128`` around ``fakeram_256x64`` and ``fakeram_256x128``,
+``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+
+``LANES`` sets the size. Three lanes are planned and two are accepted. We
+count cells at the first synthesis and again at the first placement, which
+adds scan, hold and repair buffers (10 to 15%), and set ``LANES`` to come
+nearest 50,000 placed cells. The floorplan is drawn for the value chosen.
+
+Job algorithm
+=============
+
+A job starts at the frame-ending handshake of a well-formed frame of N
+correspondences (3 to 1,024) and uses the job copy of the settings. The
+reference model implements this section bit for bit.
+
+Random numbers come from a 32-bit xorshift generator. The state is loaded
+from SEED, which is never 0. Each use advances the state once with
+``x ^= x << 13``, ``x ^= x >> 17``, ``x ^= x << 5`` and returns the new
+state. An index is reduced with ``mulhi(r, m) = (r * m) >> 32``.
+
+At frame start the scoring stride is computed as ``s0 = (N * 633) >> 10``,
+and s is the first value at or above ``max(s0, 1)`` with ``gcd(s, N) = 1``.
+The draw-set accumulator ``acc`` starts at 0.
+
+Iteration t runs these steps:
+
+1. Stop before the iteration if ``t >= limit`` (stop reason 0), else if
+   ``t >= MAX_ITER`` (reason 1), else if the core cycles since the
+   frame-ending handshake have reached CYCLE_BUDGET (reason 2).
+2. The draw set is ``n = min(N, 3 + (acc >> 8))``, after which
+   ``acc = min(acc + PROSAC_GROWTH, 2**24)``.
+3. The triple is ``i0 = n - 1``, ``i1 = mulhi(next, n - 1)``, then
+   ``i2 = mulhi(next, n - 2)``, and ``i2`` is incremented when ``i2 >= i1``.
+4. The solve yields four candidate poses and a valid mask, and writes every
+   candidate to its rows whether valid or not.
+5. Each valid pose p, in order 0 to 3, draws ``b = mulhi(next, N)`` and is
+   scored on the points ``a_0 = b``, ``a_(j+1) = a_j + s`` (less N when the
+   sum reaches N), for j from 0 to N - 1, until it is rejected.
+6. The log row of the iteration is written, and t is incremented.
+
+For map point X and bearing (bx, by) a point is scored with these FMA
+operations, in this order:
+
+* ``p_i = fma(R_i2, X2, t_i)``, ``q_i = fma(R_i1, X1, p_i)``,
+  ``c_i = fma(R_i0, X0, q_i)`` for each row i, giving (Xc, Yc, Zc)
+* ``ux = fma(-bx, Zc, Xc)``, ``uy = fma(-by, Zc, Yc)``, ``zz = Zc * Zc``
+* ``e = ux * ux``, ``r = THR2 * zz``, ``d = fma(uy, uy, e)``
+* the point is an inlier when ``Zc > 0`` and ``d < r``
+
+The SPRT ratio of a pose is a 24-bit signed Q8.16 value that starts at 0. Each
+point adds SPRT_INLIER or SPRT_OUTLIER, and the sum saturates to the range
+-2**23 to 2**23 - 1. The pose is rejected as soon as the ratio exceeds
+SPRT_LIMIT. A pose that is not rejected after N points survives with its
+inlier count.
+
+A survivor with more inliers than the best so far (strictly more) becomes the
+best pose and is copied to the best-pose rows. If the job's TABLE_LOADED is
+set, the limit becomes the stopping-table entry
+``min(127, (128 * inliers) // N)``. The clamp is needed because an
+outlier-free frame gives 128. At job start the best inlier count is 0, the
+best-pose rows are zero and the limit is MAX_ITER.
+
+The packet carries the best pose, its inliers and the iteration count t at
+the stop. The error code is NO_POSE when the best inlier count is 0.
+
+Arithmetic
+==========
+
+Every unit works on IEEE binary32 with round to nearest even.
+
+* A subnormal input is read as a zero of the same sign.
+* A result whose magnitude, rounded to 24 bits with an unbounded exponent, is
+  below 2**-126 is returned as a zero with the sign of the exact result
+  (flush after rounding).
+* Every NaN result is the quiet NaN 0x7FC00000, and overflow gives infinity.
+* The FMA computes ``(-1)**neg_prod * a * b + (-1)**neg_add * c`` with one
+  rounding. An exact zero result is +0 unless both terms are -0. inf * 0 and
+  inf - inf give NaN. A multiply is an FMA whose addend is the +0.0 constant
+  negated, which keeps the sign of a zero product.
+* Divide and square root are correctly rounded. x / 0 gives a signed infinity
+  and 0 / 0 gives NaN. ``sqrt(-0)`` is -0 and the root of a negative number is
+  NaN.
+
+The compare unit reads its operands with the same subnormal and NaN rules.
+
+=========  =====================================================================
+Operation  Result
+=========  =====================================================================
+LT LE EQ   1.0 or +0.0 when written, and a flag. A NaN operand compares false.
+MIN MAX    the other operand if one is NaN, NaN if both are. -0 is below +0.
+SEL        a when c is neither +0 nor -0, else b
+ABS        the operand with its sign cleared
+F2I        truncation toward zero to int32, saturating. NaN gives 0.
+=========  =====================================================================
+
+Datapath and schedule
+=====================
+
+All operands and results pass through ``regfile``. The read address comes
+from the microword register, and the selected value reaches the unit's
+operand flop in the same cycle. Operand selects also offer +0.0, 1.0 and a
+negate flag, so a multiply uses no port for its addend. Two operands of one
+cycle that name the same register share a port. Write ports 0 to ``LANES`` - 1
+belong to the lanes, and port 3 is shared by loads, ``fdivsqrt`` and ``fcmp``.
+Cycle 0 below is the cycle in which the microword issues the operation.
+
+=====================  ====================  =======================================
+Unit                   Readable in cycle     Notes
+=====================  ====================  =======================================
+FMA lane               6                     written at the end of cycle 5
+compare                3                     flags go straight to the sequencer and SPRT
+divide, square root    16                    not pipelined
+memory load            load + 1              a load issues 3 or more cycles after its request
+=====================  ====================  =======================================
+
+The FMA turnaround of 6 cycles is inside the 8-cycle bound that the P3P
+schedule is built on. The solve (Lambda Twist, as in the reference model) has
+no data-dependent branch. Every branch is computed and masked by validity
+flags. Four poses (48 words) do not fit beside the solver's shared values in
+32 registers, so candidates are stored as soon as they are complete and the
+solver spills register pairs to rows 0x60 to 0x6F.
+
+Scoring is a modulo schedule with an initiation interval of 5 cycles for
+three lanes (8 for two). Per point and pose it issues 15 FMA operations and
+two compares.
+
+=====  ========================================  =====  =====  ====
+Group  Operations                                Reads  Cycle  Slot
+=====  ========================================  =====  =====  ====
+A      ``p_i``, three FMAs                       7      0      0
+B      ``q_i``, three FMAs                       7      6      1
+C      ``c_i``, three FMAs                       7      12     2
+D      ``ux``, ``uy``, ``zz``, compare Zc > 0    5      18     3
+E, F   ``e``, ``r``, then ``d``                  5      24/34  4
+G      compare d < r                             2      44     4
+=====  ========================================  =====  =====  ====
+
+Reads per slot are 7, 7, 7, 5 and 7 against 8 ports. Every cycle writes three
+FMA results and one load against 4 ports, and the five loads per point fill
+the load port. The 12 pose words and THR2 stay resident and the temporaries
+rotate through 12 to 16 registers, so at most 29 registers are live. A reject
+squashes every operation and load of the pose that has not issued. Only the
+FMA pipes and the compare drain, and their results are discarded.
+
+The schedule generator proves, for every cycle of every routine, the read
+and write port counts, the absence of same-address writes, the live register
+count, one memory request and one load per cycle, the divider's occupancy,
+every dependence against these latencies, and the reject switch at every
+residue of the interval. It emits the microcode as a generated package and
+reports the solve's cycle count and the per-pose overhead (first estimate
+about 60 cycles). The steady-state scoring rate is
+(last point issue - first point issue) / (N - 1) for a pose that survives all
+N points.
+
+Memories
+========
+
+================  ===============  ==========  ========================================
+Memory            Macro            Words       Use
+================  ===============  ==========  ========================================
+bearing banks     fakeram_256x64   4 x 256     (x, y) of correspondence k
+point banks       fakeram_256x128  4 x 256     (X, Y, Z, quality and ID)
+hypothesis RAM    fakeram_256x64   256         stopping table, poses, spill rows, log
+================  ===============  ==========  ========================================
+
+A read request in cycle t is registered at the end of t, the macro reads at
+the end of t + 1 and the data are captured in flops beside the macro at the
+end of t + 2, valid in t + 3. A sequencer write is registered at the end of t
+and written at the end of t + 1. No macro has a reset value or a write mask,
+so an AHB write to the hypothesis RAM is a read-modify-write. The macros have
+only a typical timing view, so their timing is derated by 10% and every figure
+that rests on it is an estimate.
+
+Clocks, resets and test
+=======================
+
+The core domain runs on ``clk`` (1.176 ns) and the fabric domain on ``hclk``
+(2.5 ns). The only crossing is ``cdc_handshake``, a four-phase handshake with
+``sync_2ff`` in both directions. The fabric half raises its request only
+while the synchronized acknowledge is low, and its address, data and
+direction registers have no reset and are loaded only for a new request. The
+core half performs the access, latches read data into a holding register
+without reset and raises the acknowledge. After a core reset it accepts a
+request only once it has seen the request low. The core reset state is
+synchronized into ``hclk`` for the ERROR rule.
+
+``reset_sync`` is two plain flops on ``clk`` whose first input is ``rst_n``,
+so both edges of the reset are synchronized. Every core flop that needs a
+reset uses the synchronous reset ``rst``, because the ASAP7 scan flops have
+no asynchronous reset. Pure datapath flops have no reset. ``hresetn`` is used
+directly as a synchronous reset and timed with the AHB input budget, so that
+the slave can take an address phase in the first cycle after release.
+
+Reset lengths
+-------------
+
+The core reset must last until the fabric domain has seen it. Otherwise a
+request pending at the reset waits for an acknowledge that the core half,
+which waits to see the request low, never gives. Two successive ``hclk``
+edges must sample ``rst`` high, one of which may go metastable, so ``rst``
+must stay high for 2 x 2.5 = 5.0 ns, which is 5 ``clk`` cycles. ``rst``
+follows ``rst_n`` through two flops and can lose one cycle when the falling
+edge resolves late, so ``rst_n`` needs 6 cycles (7.1 ns). The minimum in
+the interface specification still covers this floor with ``hclk`` at half its
+nominal rate.
+
+The fabric reset must outlast the access that the core half may still be
+performing. At the release the fabric's synchronized acknowledge reads low
+from reset, so the core's acknowledge must already be low. In ``clk`` cycles
+from the reset edge:
+
+==================================================  ======
+Step                                                Cycles
+==================================================  ======
+request seen through the synchronizer               3
+longest access, a hypothesis RAM read-modify-write  6
+acknowledge raised                                  1
+request low seen through the synchronizer           3
+acknowledge cleared                                 1
+total (16.5 ns)                                     14
+==================================================  ======
+
+Rounded up to whole ``hclk`` cycles this is 7 (17.5 ns), and the minimum in
+the interface specification adds one cycle of margin.
+
+Clock gating and scan
+---------------------
+
+Clock gates stop every lane, ``fdivsqrt``, each register-file entry (enabled
+by any write to it) and each bank interface when idle. The modes are ``func``
+and ``shift``. In ``shift`` both clocks run at 100 MHz, ``scan_en`` and
+``test_mode`` are 1, clock gates are open through their test enable and
+``test_mode`` bypasses the reset synchronizer. All flops but the reset
+synchronizer are scanned in 8 chains that never mix clocks and never end on a
+synchronizer's first stage, stitched by location after the first global
+placement. The ASAP7 scan flop has only an inverted output, so the chains
+invert.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core area is ``A = (S + M) / 0.56`` for standard-cell area S and macro
+area M, at an aspect of 1.3:1.
+
+=================  ==============================  ===========
+Item               Calculation                     Area (um2)
+=================  ==============================  ===========
+fakeram_256x64     16.72 x 42.0                    702.24
+fakeram_256x128    16.72 x 84.0                    1,404.48
+macros M           5 x 702.24 + 4 x 1,404.48       9,129
+cells S            first estimate                  5,400
+core A             14,529 / 0.56                   25,945
+=================  ==============================  ===========
+
+The width is ``sqrt(1.3 A)`` = 184 um and the height ``sqrt(A / 1.3)`` =
+141 um. This is a first estimate, and the outline is fixed at RTL freeze from
+the cell area of the scan netlist. The bank columns are 126 um tall, so with
+at least 4 um of rows above and below them the height must reach 134 um. That
+holds while S is at least 3,940 um2. Below that the columns set the height.
+
+Macros and channels
+-------------------
+
+The eight correspondence banks stand in the west in four columns, each a point
+bank above a bearing bank. Every fakeram pin is on one edge, on M4, so the
+columns face each other in pairs with their pins across a shared channel, and
+the backs of the two pairs abut. Each column brings 406 signal pins to its
+channel (267 for the point bank, 139 for the bearing bank). A channel holds
+the read-data capture flops and the address and write flops of two columns,
+about 810 scan flops or 295 um2, and the 812 pins use well under the
+2,625 M4 tracks of 126 um. Neither sets the width. The width comes from the
+taps, because rows under 14 um beside a macro get no taps:
+
+``channel = 14 um + 2 h = 16 um`` for a placement halo h of 1 um
+
+The banks then take ``4 x 16.72 + 2 x 16 = 98.9 um`` of the width, which
+leaves 85 um for the logic. A gap between macros narrower than 14 um is
+closed by a placement blockage. The match-stream slice sits at the west edge
+with its pins on M6 over the first column.
+
+``regfile`` sits in the centre of the east part with the lanes on three sides
+and ``fdivsqrt``, ``fcmp`` and the load port on the fourth. The region's
+density is capped below the core average, because its read muxes and operand
+buses are where the design will congest. The sequencer, SPRT, sampler and
+``pose_emit`` sit east of the lanes with the result registers on the east
+edge. ``u_hyp_store/u_hyp_ram`` stands at the north-east with its pins toward
+the sequencer, and the AHB slave, crossing and ``cfg_regs`` form a strip along
+the north edge.
+
+===== ==== ==================================================
+Edge  Pins Signals
+===== ==== ==================================================
+west  68   match stream
+east  69   pose stream, ``irq``
+north 97   clocks, resets, AHB
+south 18   test
+===== ==== ==================================================
+
+Clocking
+--------
+
+The SRAM clock pins are taken from an earlier point of the tree than the flops
+that drive them, so the macros' 50 ps input hold (the same at every corner,
+from the typical view) is met at FF without delay cells on their 922 inputs.
+At FF a scan flop driving a pin beside it gives 28.8 ps from clock to output,
+27.4 ps with the 5% early derate. With L the lead and the flop branch derated
+early:
+
+``0.95 L + 27.4 >= 50 + 8``, so ``L >= 32.2 ps``
+
+We set the lead to at least 35 ps at FF. A buffer of the tree is 1.79 times
+slower at SS (24.4 against 43.7 ps for BUFx12 at 46 fF), so the same lead is
+about 60 ps at SS. The SRAM inputs then keep over 700 ps of setup slack at SS,
+and read data gain the lead. The lead is set by script and read at FF, and
+the run record counts the hold buffers left on SRAM inputs.
+
+Power grid
+----------
+
+The grid has M1 and M2 followpin rails, M5 straps that also reach the SRAMs'
+M4 supply pins, stacked vias from M5 to M8, and an M8 and M9 mesh whose M9
+straps are the block's supply pins. Signals stay on M1 to M7.
+
+The budget is 3% of 0.7 V, so 21 mV per rail. The power estimate is 24 mW for
+the SRAMs (4 x 2.0 + 4 x 3.5 + 2.0) and a first estimate of 15 mW for the
+standard cells, 39 mW in all or 56 mA per rail. The cell figure assumes about
+10,000 flops, whose clock pins and tree switch 12 pF every cycle (5 mW), and
+40,000 other cells of 1.5 fF at 0.3 transitions per cycle (3.8 mW). Flop
+internal power and leakage take the total to 15 mW. Transition densities of this kind are
+the early activities described in Probabilistic Power Analysis (section
+Transition density signal model), and the workload run replaces them.
+
+The average current density is 2.1 uA/um2. Over a bearing bank it is
+4.1 uA/um2, so we size the grid for 4.5 uA/um2 everywhere. Sheet resistances
+are those of the extraction rules, M1 at 1.27, M2 at 0.83 and M5 at
+0.46 ohm/sq, with 0.4 ohm/sq taken for M8 and M9. A strap of pitch p and sheet
+resistance R_s over width w, fed at both ends over a span L, drops
+``J p (R_s / w) L**2 / 8``.
+
+=====================  ============================  ========
+Level                  Geometry                      Drop, mV
+=====================  ============================  ========
+followpin rails        M1 and M2, fed every 5.4 um   0.1
+V2 to V4               one stack per rail crossing   0.3
+M5 straps              0.12 um wide, 5.4 um pitch    4.7
+V5 to V7               12 cuts a level, 0.49 mA      1.1
+M8 straps              1.0 um wide, 20 um pitch      4.1
+V8                     arrays at each crossing       0.3
+M9 straps              2.0 um wide, 30 um pitch      0
+total                                                10.6
+=====================  ============================  ========
+
+The M8 pitch is set by the M5 straps. For 6 mV on M5 it may reach 22.6 um,
+and we take 20 um. M9 counts as zero because the SoC grid lands on the pins
+along their length. If it landed only every 50 um, M9 would add 8.4 mV, still
+inside the budget. The total of 1.5% is an estimate that leaves half the
+budget for local peaks above the design density and for the simple strip
+model. The early IR run on the placed design checks it.
+
+Targets
+=======
+
+===================================  ==========================================
+Target                               Value
+===================================  ==========================================
+core clock                           850 MHz at SS, 0.63 V, 100 C, 5% OCV
+clock uncertainty                    35 ps setup on ``clk``, 75 ps on ``hclk``, 8 ps hold
+hold corners                         FF and SS
+port budgets, from the mean arrival  530 ps match stream, 470 ps pose stream and ``irq``, 1,250 ps AHB and ``hresetn``
+threshold voltage                    LVT by default, SLVT on at most 35% of cells
+routing                              signals M1 to M7, M8 and M9 for power
+static IR drop                       3% per rail
+throughput                           5 cycles per scored point with three lanes
+===================================  ==========================================
+
+Every register-file path meets timing with no exception. The routed design
+also gets a short report of the register file's cell area, its worst
+read-path slack and the share of that path's delay that is wire. No figure in
+this specification comes from a run yet. The tools that run each step are
+listed in tools/README.rst.
