@@ -62,9 +62,10 @@ The draw-set accumulator ``acc`` starts at 0.
 
 Iteration t runs these steps:
 
-1. Stop before the iteration if ``t >= limit`` (stop reason 0), else if
-   ``t >= MAX_ITER`` (reason 1), else if the core cycles since the
-   frame-ending handshake have reached CYCLE_BUDGET (reason 2).
+1. Stop before the iteration if ``t >= MAX_ITER`` (stop reason 1), else if
+   ``t >= limit`` (reason 0, so the table gave a limit below MAX_ITER), else
+   if the core cycles since the frame-ending handshake have reached
+   CYCLE_BUDGET (reason 2).
 2. The draw set is ``n = min(N, 3 + (acc >> 8))``, after which
    ``acc = min(acc + PROSAC_GROWTH, 2**24)``.
 3. The triple is ``i0 = n - 1``, ``i1 = mulhi(next, n - 1)``, then
