@@ -128,23 +128,24 @@ def unpack(bits):
     return word
 
 
-def sv_typedefs():
-    lines = ['  typedef struct packed {']
-    for name, width, comment in LANE_FIELDS:
-        decl = 'logic' if width == 1 else f'logic [{width - 1}:0]'
-        tail = f'  // {comment}' if comment else ''
-        lines.append(f'    {decl} {name};{tail}')
-    lines.append('  } lane_word_t;')
-    lines.append('')
-    lines.append('  typedef struct packed {')
-    for name, width, comment in TOP_FIELDS:
-        if name == 'rd_addr':
+def _declarations(fields, kind):
+    rows = []
+    for name, width, comment in fields:
+        if kind == 'top' and name == 'rd_addr':
             decl = f'logic [{READ_PORTS - 1}:0][4:0]'
-        elif name == 'lane':
+        elif kind == 'top' and name == 'lane':
             decl = f'lane_word_t [{MAX_LANES - 1}:0]'
         else:
             decl = 'logic' if width == 1 else f'logic [{width - 1}:0]'
-        tail = f'  // {comment}' if comment else ''
-        lines.append(f'    {decl} {name};{tail}')
+        rows.append((f'{decl} {name};', comment))
+    column = max(len(text) for text, _ in rows) + 1
+    return [f'    {text:<{column}}// {comment}'.rstrip() if comment else f'    {text}' for text, comment in rows]
+
+
+def sv_typedefs():
+    lines = ['  typedef struct packed {']
+    lines += _declarations(LANE_FIELDS, 'lane')
+    lines += ['  } lane_word_t;', '', '  typedef struct packed {']
+    lines += _declarations(TOP_FIELDS, 'top')
     lines.append('  } microword_t;')
     return lines

@@ -3,50 +3,50 @@ package p3p_ucode_pkg;
 
   // MICROWORD
   typedef struct packed {
-    logic issue;  // start an FMA
-    logic neg_prod;  // negate a*b
-    logic neg_add;  // negate c
-    logic [3:0] sel_a;  // operand select
-    logic [3:0] sel_b;  // operand select
-    logic [3:0] sel_c;  // operand select
-    logic [4:0] dst;  // result register
-    logic [3:0] stage;  // kernel stage predicate
+    logic issue;       // start an FMA
+    logic neg_prod;    // negate a*b
+    logic neg_add;     // negate c
+    logic [3:0] sel_a; // operand select
+    logic [3:0] sel_b; // operand select
+    logic [3:0] sel_c; // operand select
+    logic [4:0] dst;   // result register
+    logic [3:0] stage; // kernel stage predicate
   } lane_word_t;
 
   typedef struct packed {
-    logic [7:0][4:0] rd_addr;  // read port addresses, port 0 in bits 4:0
-    lane_word_t [2:0] lane;  // FMA lanes, lane 0 in the low bits
-    logic dsq_issue;  // start a divide or square root
-    logic dsq_op;  // 0 a/b, 1 sqrt a
+    logic [7:0][4:0] rd_addr; // read port addresses, port 0 in bits 4:0
+    lane_word_t [2:0] lane;   // FMA lanes, lane 0 in the low bits
+    logic dsq_issue;          // start a divide or square root
+    logic dsq_op;             // 0 a/b, 1 sqrt a
     logic [3:0] dsq_sel_a;
     logic [3:0] dsq_sel_b;
     logic [4:0] dsq_dst;
-    logic cmp_issue;  // start a compare
+    logic cmp_issue;          // start a compare
     logic [2:0] cmp_op;
     logic [3:0] cmp_sel_a;
     logic [3:0] cmp_sel_b;
     logic [3:0] cmp_sel_c;
     logic [4:0] cmp_dst;
-    logic cmp_wr;  // write the result to the register file
-    logic [1:0] cmp_flag;  // flag destination
-    logic [1:0] cmp_cond;  // pose-valid bit for a condition flag
-    logic [3:0] cmp_stage;  // kernel stage predicate
-    logic [2:0] mem_op;  // memory request kind
-    logic [1:0] mem_slot;  // triple member of a correspondence read
-    logic [1:0] mem_base;  // row base, absolute or candidate pose
-    logic [7:0] mem_row;  // row, offset from the base, or iterations back for a point re-read
-    logic [3:0] mem_sel_lo;  // write data bits 31:0
-    logic [3:0] mem_sel_hi;  // write data bits 63:32
-    logic [3:0] mem_stage;  // kernel stage predicate
-    logic ld_issue;  // write captured memory data to port 3
-    logic [1:0] ld_src;  // bearing, point, hypothesis row or threshold
-    logic [1:0] ld_word;  // 32-bit word of the source
+    logic cmp_wr;             // write the result to the register file
+    logic [1:0] cmp_flag;     // flag destination
+    logic [1:0] cmp_cond;     // pose-valid bit for a condition flag
+    logic [3:0] cmp_stage;    // kernel stage predicate
+    logic [2:0] mem_op;       // memory request kind
+    logic [1:0] mem_slot;     // triple member of a correspondence read
+    logic [1:0] mem_base;     // row base, absolute or candidate pose
+    logic [7:0] mem_row;      // row, offset from the base, or iterations back for a point re-read
+    logic [3:0] mem_sel_lo;   // write data bits 31:0
+    logic [3:0] mem_sel_hi;   // write data bits 63:32
+    logic [3:0] mem_stage;    // kernel stage predicate
+    logic ld_issue;           // write captured memory data to port 3
+    logic [1:0] ld_src;       // bearing, point, hypothesis row or threshold
+    logic [1:0] ld_word;      // 32-bit word of the source
     logic [4:0] ld_dst;
-    logic [3:0] ld_stage;  // kernel stage predicate
-    logic shift;  // first word of a kernel iteration
-    logic loop;  // last word of the kernel
-    logic last;  // last word of a routine
-    logic [5:0] idle;  // idle cycles after this word
+    logic [3:0] ld_stage;     // kernel stage predicate
+    logic shift;              // first word of a kernel iteration
+    logic loop;               // last word of the kernel
+    logic last;               // last word of a routine
+    logic [5:0] idle;         // idle cycles after this word
   } microword_t;
 
   localparam int UCODE_BITS = 207;

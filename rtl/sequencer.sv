@@ -112,7 +112,6 @@ module sequencer
 
   localparam int POSE_ENTRY   = (LANES == 3) ? L3_POSE_ENTRY   : L2_POSE_ENTRY;
   localparam int KERNEL_ENTRY = (LANES == 3) ? L3_KERNEL_ENTRY : L2_KERNEL_ENTRY;
-  localparam int KERNEL_WORDS = (LANES == 3) ? L3_KERNEL_WORDS : L2_KERNEL_WORDS;
   localparam int SOLVE_ENTRY  = (LANES == 3) ? L3_SOLVE_ENTRY  : L2_SOLVE_ENTRY;
   localparam int STAGES       = (LANES == 3) ? L3_STAGES       : L2_STAGES;
   localparam int KERNEL_TAIL  = (LANES == 3) ? L3_KERNEL_TAIL  : L2_KERNEL_TAIL;
@@ -162,7 +161,7 @@ module sequencer
   logic [10:0]            points_left;
   logic                   squash;
   logic                   fetch;
-  logic                   fetch_kernel;
+  logic                   fetch_kernel;      // pc is in the kernel, which only the pose routine falls into
 
   // JOB STATE
   logic [10:0]            n_points;
@@ -197,7 +196,6 @@ module sequencer
     assign rom_word = ucode_l2(pc);
   end
 
-  assign fetch_kernel = (pc >= AW'(KERNEL_ENTRY)) && (pc < AW'(KERNEL_ENTRY + KERNEL_WORDS));
   assign fetch        = engine_run && (idle_count == '0) && !squash;
   assign stage_next   = {stage_valid[STAGES-2:0], points_left != '0};
 
@@ -212,6 +210,7 @@ module sequencer
       uword_kernel <= 1'b0;
       stage_valid  <= '0;
       points_left  <= '0;
+      fetch_kernel <= 1'b0;
     end else begin
       engine_end <= 1'b0;
       if (engine_start) begin
@@ -222,32 +221,39 @@ module sequencer
         uword_kernel <= 1'b0;
         stage_valid  <= '0;
         points_left  <= n_points;
+        fetch_kernel <= 1'b0;
       end else if (squash) begin
         engine_run   <= 1'b0;
         idle_count   <= '0;
         uword        <= '0;
         uword_kernel <= 1'b0;
         stage_valid  <= '0;
+        fetch_kernel <= 1'b0;
       end else if (idle_count != '0) begin
         idle_count <= idle_count - 6'd1;
         uword      <= '0;
       end else if (!engine_run) begin
         uword        <= '0;
         uword_kernel <= 1'b0;
-      end else if (fetch_kernel && rom_word.shift && (stage_next == '0)) begin
-        engine_run   <= 1'b0;
-        engine_end   <= 1'b1;
-        uword        <= '0;
-        uword_kernel <= 1'b0;
       end else begin
         uword        <= rom_word;
         uword_kernel <= fetch_kernel;
         idle_count   <= rom_word.idle;
+
+        // The word that finds every stage empty is loaded too; its operations are all
+        // predicated off, which keeps the end test off the path from the ROM to uword.
         if (fetch_kernel && rom_word.shift) begin
           stage_valid <= stage_next;
           if (points_left != '0) begin
             points_left <= points_left - 11'd1;
           end
+          if (stage_next == '0) begin
+            engine_run <= 1'b0;
+            engine_end <= 1'b1;
+          end
+        end
+        if (pc == AW'(KERNEL_ENTRY - 1)) begin
+          fetch_kernel <= 1'b1;
         end
         if (rom_word.loop) begin
           pc <= AW'(KERNEL_ENTRY);
