@@ -1,0 +1,23 @@
+# MACROS
+set m4_wide_spacing 0.072           ;# um, M4 spacing to metal wider than 25 nm
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40                ;# ps, keeps port registers near the mean arrival
+set clock_max_slew 60                ;# ps at register clock pins
+set clock_wire_layer M5              ;# trunk layer for the tree's wire estimate
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+
+# TIMING REPAIR
+set setup_margin 10                  ;# ps
+set hold_margin 10                   ;# ps
+set hold_buffer BUFx2_ASAP7_75t_L
+
+# ROUTING
+set route_signal_layers M2-M7
+set route_clock_layers M4-M7
+set route_layer_adjustments {M2-M7 0.25}  ;# share of each layer held back from global routing
+
+# FINISHING
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
