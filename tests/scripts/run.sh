@@ -1,0 +1,97 @@
+#!/usr/bin/env bash
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+build=${CHECKS_TEST_DIR:-build/checks/tests}
+flow=${FLOW_DIR:-build/flow}
+rm -rf "$build"
+mkdir -p "$build"
+
+failures=()
+
+# Runs a make target that must fail, and must say why in the expected words.
+expect_failure() {
+  local name=$1 pattern=$2
+  shift 2
+  local log="$build/$name.log"
+  if make -s "$@" > "$log" 2>&1; then
+    echo "CHECK TEST FAIL $name passed on a bad input"
+    failures+=("$name")
+  elif ! grep -qE "$pattern" "$log"; then
+    echo "CHECK TEST FAIL $name failed without '$pattern', see $log"
+    failures+=("$name")
+  else
+    echo "CHECK TEST PASS $name: $(grep -m1 -E "$pattern" "$log")"
+  fi
+}
+
+for input in "$flow/place.def" "$flow/place.v" "$flow/p3p_ransac.scandef"; do
+  if [ ! -s "$input" ]; then
+    echo "CHECK TEST FAIL missing $input (run make place first)"
+    exit 1
+  fi
+done
+
+# REGISTER FILE REPORT
+# A layout whose register file cells carry another name has no register file.
+sed 's/\bu_regfile\./x_regfile./g' "$flow/place.def" > "$build/no_regfile.def"
+expect_failure regfile_missing "no cell is named under u_regfile" regfile-report \
+  REGFILE_DB="$build/no_regfile.def" REGFILE_REPORT="$build/regfile_missing.txt"
+
+# A layout without the microword's flops has no read path to report.
+sed 's/u_sequencer\.uword\\\[/u_sequencer.spare\\[/g' "$flow/place.def" > "$build/no_read_path.def"
+expect_failure regfile_no_path "0 of 40 microword read address flops found" regfile-report \
+  REGFILE_DB="$build/no_read_path.def" REGFILE_REPORT="$build/regfile_no_path.txt"
+
+# FOUR-STATE SIMULATION
+# The result stream's last flag loses its reset, so it stays unknown while idle.
+sed '/if (rst) begin/,/end else if (move)/{/pose_tlast  <= 1.b0;/d}' rtl/pose_emit.sv > "$build/pose_emit.sv"
+if cmp -s rtl/pose_emit.sv "$build/pose_emit.sv"; then
+  echo "CHECK TEST FAIL xcheck mutation did not apply to rtl/pose_emit.sv"
+  failures+=("xcheck_mutation")
+else
+  rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+  expect_failure xcheck_no_reset "XCHECK FAIL pose_tlast is x" xcheck \
+    XCHECK_DIR="$build/xcheck" XCHECK_RTL="${rtl/rtl\/pose_emit.sv/$build/pose_emit.sv}"
+fi
+
+# SCAN SHIFT
+# One flop in the middle of a chain takes its scan input from a constant.
+link=$(python3 - "$flow/p3p_ransac.scandef" "$flow/place.v" "$build/cut.v" <<'PYTHON'
+import re
+import sys
+
+scandef, netlist, cut = sys.argv[1:]
+text = open(scandef).read()
+body = text[text.index("- chain_2"):]
+body = body[:body.index("STOP PIN")]
+flops = re.findall(r"^\s+(\S+) \( IN SI \)", body, flags=re.M)
+flop = flops[len(flops) // 2].replace("\\", "")
+lines = open(netlist).read().split("\n")
+start = next(index for index, line in enumerate(lines) if line.split()[1:2] == ["\\" + flop])
+for index in range(start, start + 10):
+    if ".SI(" in lines[index]:
+        lines[index] = re.sub(r"\.SI\([^)]*\)", ".SI(1'b0)", lines[index])
+        break
+else:
+    sys.exit(f"no SI pin on {flop}")
+open(cut, "w").write("\n".join(lines))
+print(flop)
+PYTHON
+)
+if [ -z "$link" ]; then
+  echo "CHECK TEST FAIL scan netlist could not be cut"
+  failures+=("scan_cut")
+else
+  echo "scan chain 2 cut at $link"
+  expect_failure scan_cut "SCAN FAIL chain 2 cycle" scan-shift \
+    SCAN_DIR="$build/scan" SCAN_NETLIST="$build/cut.v"
+fi
+
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "check tests failed: ${failures[*]}"
+  exit 1
+fi
+echo "check tests passed"
