@@ -55,7 +55,7 @@ module fdivsqrt
   // A new operation may issue once the recurrence of the last one has ended.
   assign busy = setup_valid | iterating;
 
-  issue_while_busy : assert property (@(posedge clk) disable iff (rst)
+  issue_while_busy : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(issue && busy))
     else $error("fdivsqrt: issue while busy");
 

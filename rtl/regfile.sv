@@ -83,8 +83,9 @@ module regfile
   // WRITE CONFLICTS
   for (genvar first = 0; first < WRITE_PORTS; first++) begin : g_conflict
     for (genvar second = first + 1; second < WRITE_PORTS; second++) begin : g_pair
+      // Write enables are unknown until the reset has reached the units.
       same_address_write : assert property (@(posedge clk)
-        !(wr_en[first] && wr_en[second] && wr_addr[first] == wr_addr[second]))
+        $isunknown(wr_en) || !(wr_en[first] && wr_en[second] && wr_addr[first] == wr_addr[second]))
         else $error("regfile: ports %0d and %0d write register %0d in one cycle",
                     first, second, wr_addr[first]);
     end

@@ -119,16 +119,12 @@ module xcheck_tb;
 
   // RESETS
   // Both resets are asserted at time zero for exactly their minimum length and
-  // released on a rising edge of their own clock. The design's assertions are held
-  // off until the core reset is released, because they sample unknown write enables
-  // in the cycles before the reset synchronizer output has settled.
+  // released on a rising edge of their own clock.
   initial begin
-    $assertoff(0, dut);
     repeat (CORE_RESET_EDGES) @(posedge clk);
     core_armed <= 1'b1;
     repeat (RST_CYCLES - CORE_RESET_EDGES) @(posedge clk);
     rst_n <= 1'b1;
-    $asserton(0, dut);
   end
 
   initial begin
