@@ -48,7 +48,7 @@ regfile-report: $(REGFILE_DB)
 
 # SIGN-OFF GROUPS RUN ON EVERY LANDING
 bench-check:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.odb ;
 

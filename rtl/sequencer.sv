@@ -272,12 +272,14 @@ module sequencer
   assign engine_idle = !engine_run && (idle_count == '0);
 
   // STAGE PREDICATES
-  function automatic logic enabled(input logic [3:0] stage);
+  function automatic logic enabled(input logic [3:0] stage,
+                                   input logic kernel_word,
+                                   input logic [STAGES-1:0] stages);
     logic valid;
-    valid = !uword_kernel;
+    valid = !kernel_word;
     for (int index = 0; index < STAGES; index++) begin
-      if (uword_kernel && (int'(stage) == index)) begin
-        valid = stage_valid[index];
+      if (kernel_word && (int'(stage) == index)) begin
+        valid = stages[index];
       end
     end
     return valid;
@@ -299,7 +301,7 @@ module sequencer
   assign rd_addr = uword.rd_addr;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign lane_issue[lane]    = uword.lane[lane].issue && enabled(uword.lane[lane].stage) && !squash;
+    assign lane_issue[lane]    = uword.lane[lane].issue && enabled(uword.lane[lane].stage, uword_kernel, stage_valid) && !squash;
     assign lane_neg_prod[lane] = uword.lane[lane].neg_prod;
     assign lane_neg_add[lane]  = uword.lane[lane].neg_add;
     assign lane_sel_a[lane]    = uword.lane[lane].sel_a;
@@ -314,7 +316,7 @@ module sequencer
   assign dsq_sel_b = uword.dsq_sel_b;
   assign dsq_dst   = uword.dsq_dst;
 
-  assign cmp_issue    = uword.cmp_issue && enabled(uword.cmp_stage) && !squash;
+  assign cmp_issue    = uword.cmp_issue && enabled(uword.cmp_stage, uword_kernel, stage_valid) && !squash;
   assign cmp_op       = uword.cmp_op;
   assign cmp_sel_a    = uword.cmp_sel_a;
   assign cmp_sel_b    = uword.cmp_sel_b;
@@ -342,7 +344,7 @@ module sequencer
   logic [HISTORY-1:0][9:0]    history;        // entry d holds the point requested d iterations ago
   logic [9:0]                 again_index;
 
-  assign mem_enabled = enabled(uword.mem_stage) && !squash;
+  assign mem_enabled = enabled(uword.mem_stage, uword_kernel, stage_valid) && !squash;
   assign again_index = history[uword.mem_row[$clog2(HISTORY)-1:0]];
 
   always_comb begin
@@ -386,7 +388,7 @@ module sequencer
   logic        load_active;
   logic [31:0] load_data;
 
-  assign load_active = uword.ld_issue && enabled(uword.ld_stage) && !squash;
+  assign load_active = uword.ld_issue && enabled(uword.ld_stage, uword_kernel, stage_valid) && !squash;
 
   always_comb begin
     unique case (uword.ld_src)

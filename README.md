@@ -52,7 +52,7 @@ equivalence tools listed with their versions in [tools/README.rst](tools/README.
 
 | Command | What it does |
 | --- | --- |
-| `make check` | the test command: model, generator and unit tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan and scan target check, the four-state check and the scan shift simulation |
+| `make check` | the test command: model, generator and unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan and scan target check, the four-state check and the scan shift simulation |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and scan stitching into `build/flow` |
 | `make ucode` | regenerates the microcode package from the reference model |
 | `make signoff` | the whole sign-off run |
