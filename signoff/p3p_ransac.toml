@@ -82,5 +82,33 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot"]
-reason = "the AHB-Lite slave treats every burst as single transfers and ignores the protection attributes"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave takes every burst as single transfers, ignores the protection attributes, and treats BUSY as IDLE, so only HTRANS[1] is read"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "the core reset pin enters a two-flop synchronizer for both edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_handshake.ack_q", "u_cdc_handshake.req_q"]
+reason = "the four-phase request and acknowledge of the AHB crossing, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cdc_handshake.reset_state_q"]
+reason = "the core reset state is passed to the fabric domain through two flops, so that accesses during a core reset end with ERROR"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_handshake.req_addr_q", "u_cdc_handshake.req_wdata_q", "u_cdc_handshake.req_write_q"]
+reason = "the request's address, data and direction are held from before the request rises until the acknowledge has been seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_handshake.hold_rdata_q", "u_cdc_handshake.hold_error_q"]
+reason = "read data and error are held in the core from before the acknowledge rises until the request falls"
