@@ -40,24 +40,39 @@ export FLOW_DIR FLOW_THREADS LANES PLATFORM_DIR FLOW_SDC FLOW_LIBS FLOW_LEFS FLO
 comma = ,
 include tools/tools.mk
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place FORCE
 .DELETE_ON_ERROR:
+
+# CONTENT STAMPS
+# Stages depend on checksums of the project's files and of earlier stages' results, so
+# that a stage is redone when an input's content changes and not when only its date does.
+sums = $(addprefix $(FLOW_DIR)/sums/,$(addsuffix .sum,$(1)))
+
+$(FLOW_DIR)/sums/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum $* | cut -d' ' -f1); [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo $$sum > $@
+
+FORCE:
+
+# A stamp of a result waits for the stage that makes it.
+$(call sums,$(FLOW_NETLIST)): $(FLOW_NETLIST)
 
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb
 
-$(FLOW_NETLIST): $(RTL_FILES) $(FLOW_SDC) $(FLOW_LIBS) tools/synth.tcl
+$(FLOW_NETLIST): $(call sums,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl) $(FLOW_LIBS)
 	mkdir -p $(FLOW_DIR)/synth
 	$(SYNTH_RUN) > $(FLOW_DIR)/synth/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth/synth.log; exit 1)
 	$(COUNT_RUN) > $(FLOW_DIR)/synth/cells.txt
 
-$(FLOW_DIR)/floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) flow/settings.tcl flow/read_design.tcl flow/floorplan.tcl \
-                           flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_lib.tcl flow/scan_swap.tcl
+$(FLOW_DIR)/floorplan.odb: $(call sums,$(FLOW_NETLIST) $(FLOW_SDC) flow/settings.tcl flow/read_design.tcl \
+                             flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_lib.tcl \
+                             flow/scan_swap.tcl)
 	$(PNR_RUN) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; exit 1)
 	$(PNR_LOG_CHECK) $(FLOW_DIR)/floorplan.log
 
-$(FLOW_DIR)/place.odb: $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/floorplan.odb $(call sums,flow/place.tcl flow/scan_stitch.tcl)
 	$(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; exit 1)
 	$(PNR_LOG_CHECK) $(FLOW_DIR)/place.log
 
