@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # MACRO ALIGNMENT
 # The floorplan snaps macros to the rows, which leaves the signal pins of a
 # fakeram_256x64 at y = 1.08 um halfway between M4 tracks, and the router finds no
-# access to them. Each macro whose origin is off the M4 pitch is moved up onto it.
+# access to them. Each macro whose pins are off the M4 tracks is moved up onto them.
 # The step stays inside the macro halo and inside the supply pins' via landing.
 set dbu [$block getDbUnitsPerMicron]
 set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
@@ -39,8 +39,10 @@ foreach inst [$block getInsts] {
 # sites, within its halo.
 set wide_spacing [expr {round($m4_wide_spacing * $dbu)}]
 set site [expr {round($site_width * $dbu)}]
-set macros [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} \
-  [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
 foreach west $macros {
   foreach east $macros {
     set west_box [$west getBBox]
@@ -58,21 +60,28 @@ foreach west $macros {
   }
 }
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so that no port meets logic
+# directly. Constant and clock ports are left out.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # SRAM CLOCK PINS
 # The SRAM clock pins are taken off the clock before the tree is built. Left on it, the
-# builder gives them a macro tree of their own with a lead that nothing controls. They
-# are hung on the register tree again below.
+# builder balances them with the flops, and the SRAM inputs miss hold by about 30 ps
+# at ff. They are hung on the tree again below.
 set srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  dict set srams [$inst getName] [$pin getNet]
+  lappend srams [$inst getName]
   $pin disconnect
 }
 
 # TREE
 # Clock wires are estimated on M5, where the trunks will run. The platform's default
-# value is close to M2 and overstates the tree's insertion delay.
+# clock wire has over twice M5's resistance and overstates the insertion delay. The
+# tree gets no non-default rules, because timing repair can stop on a tree that has
+# them.
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
@@ -82,9 +91,9 @@ estimate_parasitics -placement
 # SRAM CLOCK LEAD
 # Each SRAM gets a buffer beside its clock pin, fed from the net ahead of the buffer
 # that drives the clock gate of the flops at its inputs. The SRAM so skips that
-# buffer, the gate and the two levels behind it, which gives the lead that meets the
-# macros' 50 ps input hold at ff without delay cells on their inputs. The pin's 25 fF
-# stays off the long wire.
+# buffer, the gate and the two levels behind it, and the pin's 25 fF stays off the
+# long wire. The lead is read at ff against the earliest input flop and printed, and
+# hold repair covers what it leaves of the macros' 50 ps input hold.
 proc pin_arrival {inst pin} {
   return [get_property [get_pins "[$inst getName]/$pin"] arrival_min]
 }
@@ -129,7 +138,7 @@ proc gate_feeder {flop} {
 
 set db [ord::get_db]
 set index 0
-foreach name [dict keys $srams] {
+foreach name $srams {
   set sram [$block findInst $name]
   lassign [first_input_flop $sram] flop earliest
   set feeder [gate_feeder $flop]
@@ -147,7 +156,7 @@ foreach name [dict keys $srams] {
   incr index
 }
 estimate_parasitics -placement
-foreach name [dict keys $srams] {
+foreach name $srams {
   lassign [dict get $sram_first_flops $name] flop earliest
   set lead [expr {[pin_arrival $flop CLK] - [pin_arrival [$block findInst $name] clk]}]
   puts [format "sram clock lead: %.1f ps at ff, %s" $lead $name]
@@ -169,8 +178,18 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# Hold buffers left in front of the SRAM inputs.
+set sram_hold_buffers 0
+foreach name $srams {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { incr sram_hold_buffers }
+  }
+}
+puts "sram inputs behind a buffer: $sram_hold_buffers"
+
 # RESULTS
-write_db $flow_dir/cts.odb
 report_clock_skew
 foreach corner $corners {
   puts "corner $corner"
@@ -182,3 +201,19 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+
+# SCAN SHIFT HOLD
+# In shift the clock gates are open, the reset synchronizer is bypassed and rst_n is a
+# tester input with a hold check, so hold is repaired once more in that mode. Reading
+# the shift constraints into their own mode drops the functional ones, and the next
+# stage reads those again.
+read_sdc -mode shift $env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $flow_dir/cts.odb
+estimate_parasitics -placement
+report_checks -path_delay min -group_path_count 3 -format end

@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE
 foreach {layers adjustment} $route_layer_adjustments {
@@ -38,7 +38,5 @@ write_db $back_dir/global_route.odb
 check_antennas
 
 # DETAILED ROUTE
-# The SRAM pins do not sit on the M4 tracks of the rows, so the router may move tracks
-# to the pins and let wires leave them.
-detailed_route -spread_off_track -output_drc $back_dir/route_drc.rpt -verbose 1
+detailed_route -output_drc $back_dir/route_drc.rpt -verbose 1
 write_db $flow_dir/route.odb

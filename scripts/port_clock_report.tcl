@@ -8,11 +8,7 @@ set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-if {[design_is_routed]} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
-}
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # PORTS WITH A BUDGET
 # Clocks, the asynchronous reset and the test ports carry no port budget.

@@ -2,10 +2,13 @@ include = "signoff/p3p_ransac.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"                  # a run's folder: signoff run ... -D flow=build/runs/NAME
+
 [files]
-synth = "build/flow/synth/p3p_ransac.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/p3p_ransac.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,60 @@
+# CLOCK TREE, ROUTING AND FINISHING
+
+BACK_DIR ?= build/back
+BACK_CORNERS ?= ss ff
+SHIFT_SDC ?= constraints/shift.sdc
+CORNER_LIBS_SS = $(FLOW_LIBS)
+CORNER_LIBS_TT = $(subst _SS_,_TT_,$(FLOW_LIBS))
+CORNER_LIBS_FF = $(subst _SS_,_FF_,$(FLOW_LIBS))
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+           $(if $(filter SLVT,$(FLOW_VTS)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds)
+export BACK_DIR BACK_CORNERS SHIFT_SDC CORNER_LIBS_SS CORNER_LIBS_TT CORNER_LIBS_FF
+
+BACK_SCRIPTS = flow/settings.tcl flow/back_settings.tcl flow/corners.tcl
+BACK_LIBS = $(CORNER_LIBS_FF) $(CORNER_LIBS_TT)
+
+.PHONY: cts route final gds final-picture port-clock-report slvt-share
+
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+final-picture: $(BACK_DIR)/final.png
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(call sums,$(SHIFT_SDC) flow/cts.tcl flow/scan_lib.tcl $(BACK_SCRIPTS)) $(BACK_LIBS)
+	mkdir -p $(BACK_DIR)
+	$(PNR_RUN) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; exit 1)
+	$(PNR_LOG_CHECK) $(FLOW_DIR)/cts.log
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb $(call sums,flow/route.tcl $(BACK_SCRIPTS)) $(BACK_LIBS)
+	mkdir -p $(BACK_DIR)
+	$(PNR_RUN) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; exit 1)
+	$(PNR_LOG_CHECK) $(FLOW_DIR)/route.log
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb $(call sums,flow/finish.tcl $(BACK_SCRIPTS)) $(BACK_LIBS)
+	$(PNR_RUN) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/finish.log; exit 1)
+	$(PNR_LOG_CHECK) $(FLOW_DIR)/finish.log
+
+# The cells keep their drawn layouts as instances. The platform has no layout for the
+# SRAMs, which stay LEF abstracts.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(call sums,flow/gds.py)
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(FLOW_LEFS)" \
+	  -rd gds_files="$(CELL_GDS)" -rd out=$@ > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
+
+$(BACK_DIR)/final.png: $(FLOW_DIR)/final.odb $(call sums,flow/final_picture.tcl)
+	mkdir -p $(BACK_DIR)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/final_picture.tcl > $(BACK_DIR)/picture.log 2>&1
+
+# OWN CHECKS
+# Port registers against the mean clock arrival, one corner a session.
+port-clock-report: $(FLOW_DIR)/final.odb scripts/port_clock_report.tcl
+	@for corner in ss tt ff; do \
+	  BACK_CORNERS=$$corner PORT_CLOCK_DB=$(FLOW_DIR)/final.odb \
+	    $(PNR_RUN) scripts/port_clock_report.tcl > $(BACK_DIR)/port_clock_$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(port|mean|worst|FAIL|PASS)' $(BACK_DIR)/port_clock_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+slvt-share: $(FLOW_DIR)/final.odb scripts/slvt_share.py
+	python3 scripts/slvt_share.py $(FLOW_DIR)/final.def
