@@ -1,6 +1,3 @@
-# MACROS
-set m4_wide_spacing 0.072           ;# um, M4 spacing to metal wider than 25 nm
-
 # PORTS
 set port_buffer BUFx4_ASAP7_75t_L
 

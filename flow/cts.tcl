@@ -12,54 +12,6 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# MACRO ALIGNMENT
-# The floorplan snaps macros to the rows, which leaves the signal pins of a
-# fakeram_256x64 at y = 1.08 um halfway between M4 tracks, and the router finds no
-# access to them. Each macro whose pins are off the M4 tracks is moved up onto them.
-# The step stays inside the macro halo and inside the supply pins' via landing.
-set dbu [$block getDbUnitsPerMicron]
-set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
-lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin_box [[$inst findITerm clk] getBBox]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set offset [expr {($pin_y - $m4_origin) % $m4_pitch}]
-  if {$offset == 0} continue
-  lassign [$inst getLocation] x y
-  set status [$inst getPlacementStatus]
-  $inst setPlacementStatus PLACED
-  $inst setLocation $x [expr {$y + $m4_pitch - $offset}]
-  $inst setPlacementStatus $status
-  puts [format "macro moved %.3f um up onto the M4 tracks: %s" [expr {double($m4_pitch - $offset) / $dbu}] [$inst getName]]
-}
-
-# Columns that stand back to back are held apart by the wide-metal spacing of M4,
-# which their full-size obstructions need. The eastern macro moves east by whole
-# sites, within its halo.
-set wide_spacing [expr {round($m4_wide_spacing * $dbu)}]
-set site [expr {round($site_width * $dbu)}]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
-}
-foreach west $macros {
-  foreach east $macros {
-    set west_box [$west getBBox]
-    set east_box [$east getBBox]
-    if {[$east_box yMin] >= [$west_box yMax] || [$east_box yMax] <= [$west_box yMin]} continue
-    set gap [expr {[$east_box xMin] - [$west_box xMax]}]
-    if {$gap < 0 || $gap >= $wide_spacing} continue
-    set step [expr {int(ceil(double($wide_spacing - $gap) / $site)) * $site}]
-    lassign [$east getLocation] x y
-    set status [$east getPlacementStatus]
-    $east setPlacementStatus PLACED
-    $east setLocation [expr {$x + $step}] $y
-    $east setPlacementStatus $status
-    puts [format "macro moved %.3f um east of its neighbour: %s" [expr {double($step) / $dbu}] [$east getName]]
-  }
-}
-
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, so that no port meets logic
 # directly. Constant and clock ports are left out.
@@ -89,11 +41,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM CLOCK LEAD
-# Each SRAM gets a buffer beside its clock pin, fed from the net ahead of the buffer
-# that drives the clock gate of the flops at its inputs. The SRAM so skips that
-# buffer, the gate and the two levels behind it, and the pin's 25 fF stays off the
-# long wire. The lead is read at ff against the earliest input flop and printed, and
-# hold repair covers what it leaves of the macros' 50 ps input hold.
+# Each SRAM is clocked from the clock port's net through two buffers of its own, a
+# driver beside the root buffer of the tree and a buffer beside the clock pin. Hung on
+# the root net instead, an SRAM waits for the far end of a net that spans the die with
+# every level-one buffer on it, and led its input flops by only 33 ps at ff once
+# routed. The private wire carries one buffer input and skips the root buffer. The
+# lead is read at ff against the earliest input flop and printed, and hold repair
+# covers anything left of the macros' 50 ps input hold.
 proc pin_arrival {inst pin} {
   return [get_property [get_pins "[$inst getName]/$pin"] arrival_min]
 }
@@ -124,30 +78,40 @@ proc first_input_flop {sram} {
   return [list $first $earliest]
 }
 
-# Buffer that feeds the clock gate above a flop, through the buffers behind the gate.
-proc gate_feeder {flop} {
-  set net [pin_net $flop CLK]
-  while {[set driver [net_driver $net]] ne ""} {
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} { return [net_driver [pin_net $driver CLK]] }
-    if {![is_repeater $master]} break
-    set net [pin_net $driver A]
+# Root buffer of the tree, found from a flop through the buffers and clock gates above it.
+proc tree_root {flop} {
+  set inst $flop
+  set pin CLK
+  while {[set driver [net_driver [pin_net $inst $pin]]] ne ""} {
+    set inst $driver
+    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
   }
-  return ""
+  if {$inst eq $flop || ![is_repeater [[$inst getMaster] getName]]} { return "" }
+  return $inst
 }
 
 set db [ord::get_db]
+set master [$db findMaster $sram_clock_buffer]
 set index 0
 foreach name $srams {
   set sram [$block findInst $name]
   lassign [first_input_flop $sram] flop earliest
-  set feeder [gate_feeder $flop]
-  if {$feeder eq ""} { error "no clock gate above the input flops of $name" }
-  set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] "sram_clock_buffer_$index"]
+  set root [tree_root $flop]
+  if {$root eq ""} { error "no root buffer above the input flops of $name" }
+
+  set driver [odb::dbInst_create $block $master "sram_clock_driver_$index"]
+  $driver setLocation {*}[$root getLocation]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect [pin_net $root A]
+  set trunk [odb::dbNet_create $block "sram_clock_trunk_$index"]
+  $trunk setSigType CLOCK
+  [$driver findITerm Y] connect $trunk
+
+  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
   set pin_box [[$sram findITerm clk] getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [pin_net $feeder A]
+  [$buffer findITerm A] connect $trunk
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net

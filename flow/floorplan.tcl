@@ -32,15 +32,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
+# The frozen outline is given on the site and row grid, so it is taken as it stands.
 if {[llength $core_size] == 2} {
   lassign $core_size core_width core_height
 } else {
   set core_total [expr {($cell_area + $macro_area) / $core_utilization}]
   set core_width [expr {sqrt($core_total * $core_aspect)}]
   set core_height [expr {$core_total / $core_width}]
+  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

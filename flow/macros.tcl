@@ -30,6 +30,26 @@ proc snap_down {value origin step} {
   return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
 }
 
+# Signal pins of a macro lie on one M4 pitch, so the clock pin stands for all of them.
+# The router finds no access to pins that sit between M4 tracks, which the row grid
+# alone gives the fakeram_256x64, so a macro is moved up (or down, at the top of the
+# core) by the least step that puts its pins on the tracks.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
+
+proc on_m4_tracks {master y direction} {
+  global m4_origin m4_pitch
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin_box [lindex [[lindex [[$master findMTerm clk] getMPins] 0] getGeometry] 0]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set offset [expr {(round($y * $dbu) + $pin_y - $m4_origin) % $m4_pitch}]
+  if {$offset == 0} { return $y }
+  if {$direction eq "up"} {
+    return [expr {$y + double($m4_pitch - $offset) / $dbu}]
+  }
+  return [expr {$y - double($offset) / $dbu}]
+}
+
 proc place_fixed {inst x y orient} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient $orient
@@ -41,20 +61,26 @@ proc place_fixed {inst x y orient} {
 # Four columns of point bank above bearing bank fill the west half from the south-west
 # corner. Columns 0 and 1 face each other across the first channel and columns 2 and 3
 # across the second, so every bank's pins (on its west edge in R0) point into a channel.
+# Columns 1 and 2 stand back to back, and their full-size M4 obstructions must keep the
+# wide-metal spacing, so they are set apart by at least that on the site grid.
 set bank_width [expr {double([[[dict get $point_banks 0] getMaster] getWidth]) / $dbu}]
 set bearing_height [expr {double([[[dict get $bearing_banks 0] getMaster] getHeight]) / $dbu}]
 set point_height [expr {double([[[dict get $point_banks 0] getMaster] getHeight]) / $dbu}]
 set column_x [list $core_llx]
 lappend column_x [snap_up [expr {$core_llx + $bank_width + $macro_channel}] $core_llx $site_width]
-lappend column_x [snap_up [expr {[lindex $column_x 1] + $bank_width}] $core_llx $site_width]
+lappend column_x [snap_up [expr {[lindex $column_x 1] + $bank_width + $m4_wide_spacing}] $core_llx $site_width]
 lappend column_x [snap_up [expr {[lindex $column_x 2] + $bank_width + $macro_channel}] $core_llx $site_width]
 set column_orient {MY R0 MY R0}
-set point_y [snap_up [expr {$core_lly + $bearing_height}] $core_lly $row_height]
+set bearing_master [[dict get $bearing_banks 0] getMaster]
+set point_master [[dict get $point_banks 0] getMaster]
+set bearing_y [on_m4_tracks $bearing_master $core_lly up]
+set point_y [snap_up [expr {$bearing_y + $bearing_height}] $core_lly $row_height]
+set point_y [on_m4_tracks $point_master $point_y up]
 
 foreach column {0 1 2 3} {
   set x [lindex $column_x $column]
   set orient [lindex $column_orient $column]
-  place_fixed [dict get $bearing_banks $column] $x $core_lly $orient
+  place_fixed [dict get $bearing_banks $column] $x $bearing_y $orient
   place_fixed [dict get $point_banks $column] $x $point_y $orient
 }
 set bank_east [expr {[lindex $column_x 3] + $bank_width}]
@@ -69,6 +95,7 @@ set hyp_width [expr {double([[$hyp_ram getMaster] getWidth]) / $dbu}]
 set hyp_height [expr {double([[$hyp_ram getMaster] getHeight]) / $dbu}]
 set hyp_x [snap_down [expr {$core_urx - $hyp_width}] $core_llx $site_width]
 set hyp_y [snap_down [expr {$core_ury - $hyp_height}] $core_lly $row_height]
+set hyp_y [on_m4_tracks [$hyp_ram getMaster] $hyp_y down]
 place_fixed $hyp_ram $hyp_x $hyp_y R0
 
 # REGISTER FILE

@@ -23,7 +23,9 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $mesh_spacing -pit
   -offset [mesh_offset $core_width $m9_pitch [expr {2 * $m9_width + $mesh_spacing}]]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $v6_cut_pitch
+# The stack's M6 pads run across the layer's direction, where the deck allows
+# 0.64 um, so each M5 to M8 stack is held to fewer rows than the M8 strap would take.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $v6_cut_pitch -max_rows $m5_m8_via_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # SRAM GRID

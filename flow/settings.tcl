@@ -6,7 +6,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*
 # FLOORPLAN
 set core_utilization 0.56            ;# scan netlist cells and macros over the core
 set core_aspect 1.3                  ;# width over height
-set core_size {}                     ;# {width height} in um once the outline is frozen
+set core_size {189.486 145.8}       ;# frozen at RTL freeze (run r04), on the site and row grid
 set core_margin 1.08                 ;# die edge to core, four rows
 set site_width 0.054
 set row_height 0.270
@@ -14,6 +14,7 @@ set row_height 0.270
 # MACROS
 set macro_channel 15.12              ;# between facing columns, at least 14 um so that its rows get taps
 set macro_row_halo 0.54              ;# rows kept clear around each macro
+set m4_wide_spacing 0.072            ;# M4 spacing to metal wider than 25 nm
 set regfile_density 45               ;# percent, in the box around the register file
 set regfile_logic_factor 3.5         ;# read muxes and write logic per unit of flop area
 
@@ -37,6 +38,7 @@ set m9_width 1.6
 set m9_pitch 20.0
 set mesh_spacing 2.4                 ;# VDD and VSS straps of the mesh run in pairs
 set v6_cut_pitch 0.078               ;# V6 spacing of the deck
+set m5_m8_via_rows 8                 ;# 0.60 um of M6 pad at the V6 pitch
 set v8_cut_pitch 0.114               ;# V8 spacing of the deck
 
 # ROUTING
