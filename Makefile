@@ -1,6 +1,7 @@
 PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG = signoff/p3p_ransac.toml
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 include flow.mk
 include back.mk
@@ -62,7 +63,7 @@ check: model-test gen-test ucode-check unit-test bench-check place equiv early c
 # From a clean checkout: the flow to GDS, the sign-off command, then the project's own
 # checks of what the command does not measure.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) --out build/signoff/p3p_ransac
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS) --out build/signoff/p3p_ransac
 	$(MAKE) xcheck scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) regfile-report REGFILE_DB=$(FLOW_DIR)/final.odb REGFILE_SPEF=build/signoff/p3p_ransac/parasitics/SS.spef
 	$(MAKE) port-clock-report slvt-share
