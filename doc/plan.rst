@@ -296,7 +296,12 @@ core A             14,529 / 0.56                   25,945
 
 The width is ``sqrt(1.3 A)`` = 184 um and the height ``sqrt(A / 1.3)`` =
 141 um. This is a first estimate, and the outline is fixed at RTL freeze from
-the cell area of the scan netlist. The bank columns are 126 um tall, so with
+the cell area of the scan netlist.
+
+At RTL freeze (run r04) the scan netlist holds 6,329.6 um2 of cells, so
+``A = 15,458.7 / 0.56 = 27,605 um2``. Rounded up to the site and row grid the
+core is 189.486 x 145.8 um (1.30:1, 56.0%), and the die, with 1.08 um on each
+side, is 191.65 x 147.96 um. The flow now takes this outline as given. The bank columns are 126 um tall, so with
 at least 4 um of rows above and below them the height must reach 134 um. That
 holds while S is at least 3,940 um2. Below that the columns set the height.
 
@@ -352,7 +357,12 @@ early:
 
 We set the lead to at least 35 ps at FF. A buffer of the tree is 1.79 times
 slower at SS (24.4 against 43.7 ps for BUFx12 at 46 fF), so the same lead is
-about 60 ps at SS. The SRAM inputs then keep over 700 ps of setup slack at SS,
+about 60 ps at SS.
+
+Each SRAM clock pin has its own buffer, driven on a private wire from a driver
+beside the root buffer, so it does not wait for the die-wide root net. After
+routing the lead is 54 to 66 ps at FF and 98 to 114 ps at SS, more than the
+minimum, and 10 SRAM inputs keep a hold buffer. The SRAM inputs then keep over 700 ps of setup slack at SS,
 and read data gain the lead. The lead is set by script and read at FF, and
 the run record counts the hold buffers left on SRAM inputs.
 
@@ -398,6 +408,18 @@ along their length. If it landed only every 50 um, M9 would add 8.4 mV, still
 inside the budget. The total of 1.5% is an estimate that leaves half the
 budget for local peaks above the design density and for the simple strip
 model. The early IR run on the placed design checks it.
+
+The built grid differs from this first sizing in two places, each for a cause
+that a run showed:
+
+- The early IR run found 3.6% beside the SRAM columns, where the M5 straps
+  carry the macros' current as well, so the M5 strap pitch is halved.
+- Stacks of 20 cut rows from M5 to M8 left M6 pads 1.54 um wide, which breaks
+  the M6 width rule, so each stack is limited to 8 rows (0.60 um pads).
+
+The M8 and M9 straps are 1.6 um wide at a 20 um pitch, in VDD and VSS pairs.
+The early estimate on the placed design is then 1.82% on VDD and 1.98% on VSS,
+and the sign-off run reads the drop at the workload's power.
 
 Targets
 =======
