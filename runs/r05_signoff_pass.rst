@@ -1,0 +1,64 @@
+Whole sign-off from a clean clone
+=================================
+
+Run r05 cloned commit ``0079918`` into a fresh folder and ran
+``make signoff FLOW_CPUS=0-7 FLOW_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``:
+the flow from synthesis to GDS, the whole sign-off command in modes func and
+shift at SS, TT and FF, and then the project's own checks. It took 17 minutes.
+This is the first run with the power grid, macro and SRAM clock fixes that r04
+called for, and the RTL is the frozen RTL of r04.
+
+Verdict
+-------
+
+::
+
+  PASS  drc          3 of 3 items passed, 826 s
+  PASS  mutants      2 of 2 items passed, 929 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS p3p_ransac: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The full list of checks is in ``r05_signoff_excerpt.txt``. The own checks that
+followed all passed::
+
+  XCHECK PASS 412 clk and 194 hclk samples, no unknown control output
+  SCAN PASS 8 chains shifted for 1960 cycles
+  PASS: port registers within the limit at ss / tt / ff
+  PASS: 0 SLVT of 48738 placed cells, 0.0% (limit 35%)
+
+Before and after
+----------------
+
+==============================  ================  ================
+Figure                          r04               r05
+==============================  ================  ================
+verdict                         FAIL (drc)        PASS
+DRC markers judged              203 (M6.W.2)      0
+setup slack, func SS            +85.6 ps          +67.6 ps
+hold slack, FF                  +8.8 ps           +8.1 ps
+clock latency, skew (clk)       237 ps, 38 ps     257 ps, 88 ps
+SRAM clock lead at FF           32.6 to 44.2 ps   50.2 to 71.5 ps
+placed cells                    48,805            48,738
+cell area                       6,878 um2         6,870 um2
+wire length                     475 mm            508 mm
+power (workload, TT)            55.8 mW           56.0 mW
+static IR drop                  0.88%             1.15% (8.0 mV)
+==============================  ================  ================
+
+The private SRAM clock wires cost setup slack on the FMA's first stage
+(18 ps) and raise the skew that sign-off reads, which stays within its
+limits. The register-file report from the routed database, with the SS
+parasitics of this run, is ``r05_regfile_report.txt``: worst read-path slack
++185.2 ps, 4.1% of that path's delay in wires, and 381.65 um2 of storage cells
+(up to 1,725 um2 with the read and write logic, which synthesis flattens).
+
+Not checked
+-----------
+
+- DRC reads 60 of the die's 300 windows of 10 um; 44,113 markers lie in 12
+  rules that stock blocks break too and are not judged.
+- The SRAMs have a typical timing view only (derated by 10%) and no layout,
+  so their timing is an estimate and drc and lvs take them as LEF pins.
+- The kit has no antenna rules.
+- The IR drop is fed over every M9 block pin; the SoC's bump map is not
+  known, and its share of the 3% is not taken out here.
