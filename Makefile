@@ -5,6 +5,7 @@ SIGNOFF_FLAGS ?=
 
 include flow.mk
 include back.mk
+include views.mk
 include tools/xcheck.mk
 include tools/scan.mk
 
@@ -67,3 +68,4 @@ signoff: gds
 	$(MAKE) xcheck scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) regfile-report REGFILE_DB=$(FLOW_DIR)/final.odb REGFILE_SPEF=build/signoff/p3p_ransac/parasitics/SS.spef
 	$(MAKE) port-clock-report slvt-share
+	$(MAKE) views
