@@ -192,3 +192,23 @@ counts per edge, and both resets alone through the four-phase handshake. The
 IR drop could be shown neither to pass nor to fail from the plan, so the
 strap pitches are derived in the design specification (section Power
 grid).
+
+Changes after the review
+========================
+
+Three changes of the datapath schedule came from the generator's proofs after
+the review. They change no port, but they change the architecture, so they
+need the same review by reviewers who had no part in them. That review has not
+been held, and the table lists them for it.
+
+- The solve also spills to the candidate rows 0x40 to 0x57 before it writes
+  its candidates there, since 70 live values exceed the registers and the 16
+  spill rows. Covered by the generator's proof that each candidate is the last
+  write to its row, and by the bench's packet and log comparisons.
+- Each scoring point is read from its bank four times, addressed by a history
+  of point indices in the sequencer, which keeps the kernel at 26 registers.
+  Covered by the generator's per-cycle proof and the bench.
+- A reject kills every operation in the FMA and compare pipes at once, rather
+  than letting them drain with their results tagged and discarded. Covered by
+  the generator's proof of the reject switch at every residue and the bench's
+  rejects.

@@ -157,7 +157,11 @@ schedule is built on. The solve (Lambda Twist, as in the reference model) has
 no data-dependent branch. Every branch is computed and masked by validity
 flags. Four poses (48 words) do not fit beside the solver's shared values in
 32 registers, so candidates are stored as soon as they are complete and the
-solver spills register pairs to rows 0x60 to 0x6F.
+solver spills register pairs to rows 0x60 to 0x6F. The solve holds up to 70
+live values, more than the registers and those 16 rows take, so it also
+spills to the candidate rows 0x40 to 0x57 before it writes its candidates
+there. The generator proves that each candidate is the last write to its
+row. The solve takes 1,427 cycles with three lanes and 1,432 with two.
 
 Scoring is a modulo schedule with an initiation interval of 5 cycles for
 three lanes (8 for two). Per point and pose it issues 15 FMA operations and
@@ -177,7 +181,10 @@ G      compare d < r                             2      44     4
 Reads per slot are 7, 7, 7, 5 and 7 against 8 ports. Every cycle writes three
 FMA results and one load against 4 ports, and the five loads per point fill
 the load port. The 12 pose words and THR2 stay resident and the temporaries
-rotate through 12 to 16 registers, so at most 29 registers are live. A reject
+rotate through the rest. Each point is read from its bank four times, at
+four slots of the kernel, and a short history of point indices in the
+sequencer addresses the later reads, so the loaded words live only a few
+cycles and the kernel holds 26 registers with pose and THR2 included. A reject
 squashes every operation and load of the pose that has not issued. Only the
 FMA pipes and the compare drain, and their results are discarded.
 
@@ -186,8 +193,9 @@ and write port counts, the absence of same-address writes, the live register
 count, one memory request and one load per cycle, the divider's occupancy,
 every dependence against these latencies, and the reject switch at every
 residue of the interval. It emits the microcode as a generated package and
-reports the solve's cycle count and the per-pose overhead (first estimate
-about 60 cycles). The steady-state scoring rate is
+reports the solve's cycle count and the per-pose overhead (67 cycles from
+the pose loads to the last drain, 94 measured at the ports with the start
+draw and the best-pose check). The steady-state scoring rate is
 (last point issue - first point issue) / (N - 1) for a pose that survives all
 N points.
 
