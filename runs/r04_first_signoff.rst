@@ -4,7 +4,12 @@ First routed layout and whole sign-off
 Run r04 took commit ``1e31910`` from synthesis to GDS with
 ``make signoff FLOW_DIR=build/runs/r04 FLOW_CPUS=0-7 FLOW_THREADS=8`` and ran
 the whole sign-off command on it in both modes at SS, TT and FF (24 minutes
-with 7 cores). The RTL of this run is the frozen RTL.
+with 7 cores).
+
+RTL freeze is declared at this run. The frozen outline is the core of
+189.486 x 145.8 um (1.30:1) inside a die of 191.65 x 147.96 um, at 56.0%
+starting utilization (6,329.6 um2 of scan-netlist cells and 9,129.1 um2 of
+SRAMs); after routing the utilization is 58.3%.
 
 Verdict
 -------
