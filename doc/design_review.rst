@@ -212,3 +212,51 @@ been held, and the table lists them for it.
   than letting them drain with their results tagged and discarded. Covered by
   the generator's proof of the reject switch at every residue and the bench's
   rejects.
+
+These three changes were then reviewed by reading the requirements, the
+specification, the interface specification and the generator's per-cycle
+listing, with no simulation. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 38 26 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - moderate
+     - With three lanes the depth flags of the five points after a rejecting
+       point are already queued when the kill acts, since the compare pipe
+       is empty by then. If the queue kept them, the next pose's first five
+       test flags would pair with them and a true pose could be rejected.
+     - The SPRT unit already empties its depth-flag queue on a reject and at
+       every pose start. The specification now says so.
+     - ``sprt_unit`` unit bench (kill and reset in mid-pose). No top-level
+       case places a reject before a pose whose first points differ in
+       depth: open.
+   * - C2
+     - minor
+     - A core reset during the solve can leave solver intermediates in the
+       candidate rows, which the window then reads as candidate words.
+     - The interface specification now states that rows 0x40 to 0x57 may
+       hold intermediates after a core reset that cuts a job.
+     - specification only
+   * - C3
+     - minor
+     - A spill written after an invalid candidate changes neither the packet
+       nor the log, so the bench's comparisons cannot see it.
+     - None in the bench yet. The generator's proof that each candidate is
+       the last write to its row is the only cover.
+     - generator proof; a bench read of rows 0x40 to 0x57 after each frame
+       is open
+   * - C4
+     - minor
+     - The squash rule named operations and loads but not memory requests.
+       Left unsent, the rejected pose's bank requests would collide with the
+       next pose's hypothesis-RAM requests.
+     - The sequencer leaves the kernel on a reject, so no request of the
+       rejected pose is sent. The specification now names requests.
+     - generator proof of the reject switch at every residue

@@ -257,7 +257,9 @@ macro has no write mask. The RAM has no reset value.
    * - 0x40 to 0x57
      - candidate poses 0 to 3, six rows each. Row 0x40 + 6p + b has the
        layout of result beat b. A candidate is written even when it is not
-       valid.
+       valid. The solve also uses these rows as spill space before it
+       writes its candidates, so after a core reset that cuts a job they
+       may hold solver intermediates.
    * - 0x58 to 0x5D
      - best pose, same layout, zero at the start of a job
    * - 0x5E
@@ -265,7 +267,7 @@ macro has no write mask. The RAM has no reset value.
    * - 0x5F
      - reserved
    * - 0x60 to 0x6F
-     - solver spill rows
+     - solver spill rows, undefined outside the solve
    * - 0x70 to 0xFF
      - hypothesis log, one row per iteration. Iteration t (counting from 0)
        is logged in row 0x70 + (t mod 144), so the log starts at 0x70 in

@@ -185,8 +185,10 @@ rotate through the rest. Each point is read from its bank four times, at
 four slots of the kernel, and a short history of point indices in the
 sequencer addresses the later reads, so the loaded words live only a few
 cycles and the kernel holds 26 registers with pose and THR2 included. A reject
-squashes every operation and load of the pose that has not issued, and kills
-the operations already in the FMA and compare pipes, so none of them writes.
+squashes every operation, memory request and load of the pose that has not
+issued, kills the operations already in the FMA and compare pipes, so none of
+them writes, and empties the SPRT unit's queue of depth flags, which holds
+each point's Zc > 0 result until its residual test arrives.
 
 The schedule generator proves, for every cycle of every routine, the read
 and write port counts, the absence of same-address writes, the live register
