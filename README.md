@@ -40,8 +40,9 @@ Open, and not covered by the verdict:
 - Seven mutants survive that change nothing the specification defines at the ports;
   their reasons are in [runs/r05_signoff_pass.rst](runs/r05_signoff_pass.rst).
 - Three schedule changes made after the design review (extra spill rows, repeated
-  point reads, killing in-flight operations on a reject) have not had their own
-  review ([doc/design_review.rst](doc/design_review.rst)).
+  point reads, killing in-flight operations on a reject) had a reading review with
+  four findings (C1 to C4 in [doc/design_review.rst](doc/design_review.rst)); the
+  bench cases that C1 and C3 call for are open.
 
 ## Targets against measured results
 
