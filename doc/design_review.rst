@@ -234,9 +234,10 @@ listing, with no simulation. The findings:
        test flags would pair with them and a true pose could be rejected.
      - The SPRT unit already empties its depth-flag queue on a reject and at
        every pose start. The specification now says so.
-     - ``sprt_unit`` unit bench (kill and reset in mid-pose). No top-level
-       case places a reject before a pose whose first points differ in
-       depth: open.
+     - ``sprt_unit`` unit bench (kill and reset in mid-pose), and the
+       ``frames`` case ``stale_depth``: a pose rejected at its 19th point is
+       followed by one whose first five points lie behind the camera, and
+       any stale flag would change the packet.
    * - C2
      - minor
      - A core reset during the solve can leave solver intermediates in the
@@ -248,10 +249,11 @@ listing, with no simulation. The findings:
      - minor
      - A spill written after an invalid candidate changes neither the packet
        nor the log, so the bench's comparisons cannot see it.
-     - None in the bench yet. The generator's proof that each candidate is
-       the last write to its row is the only cover.
-     - generator proof; a bench read of rows 0x40 to 0x57 after each frame
-       is open
+     - The bench now reads rows 0x40 to 0x57 through the window after eight
+       frames and compares them with the model's candidates of the last
+       iteration, invalid ones included.
+     - ``frames`` (valid masks 0000 to 1111 in the read-back cases) and the
+       generator proof
    * - C4
      - minor
      - The squash rule named operations and loads but not memory requests.

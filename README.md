@@ -23,9 +23,9 @@ commit `0079918`, the whole sign-off command in modes `func` and `shift` at SS, 
 FF, followed by the project's own checks, which all passed (record in
 [runs/r05_signoff_pass.rst](runs/r05_signoff_pass.rst), excerpt in
 [runs/r05_signoff_excerpt.txt](runs/r05_signoff_excerpt.txt)). Nothing stands in
-`signoff/pending` or `tb/pending`. Later commits change only the testbench (two added
-scenarios), documents and the hand-off views target, not the RTL, constraints or
-layout scripts.
+`signoff/pending` or `tb/pending`. Later commits change only the testbench (four added
+scenarios and a read-back of the candidate rows), documents and the hand-off views
+target, not the RTL, constraints or layout scripts.
 
 **RTL freeze** was declared at run r04 (commit `1e31910`): die 191.65 x 147.96 um,
 core 189.486 x 145.8 um (1.30:1) at 56.0% starting utilization, 58.3% after routing.
@@ -41,8 +41,8 @@ Open, and not covered by the verdict:
   their reasons are in [runs/r05_signoff_pass.rst](runs/r05_signoff_pass.rst).
 - Three schedule changes made after the design review (extra spill rows, repeated
   point reads, killing in-flight operations on a reject) had a reading review with
-  four findings (C1 to C4 in [doc/design_review.rst](doc/design_review.rst)); the
-  bench cases that C1 and C3 call for are open.
+  four findings (C1 to C4 in [doc/design_review.rst](doc/design_review.rst)), each
+  now covered by the specification, the generator's proof or a bench case.
 
 ## Targets against measured results
 
