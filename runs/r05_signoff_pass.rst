@@ -62,3 +62,12 @@ Not checked
 - The kit has no antenna rules.
 - The IR drop is fed over every M9 block pin; the SoC's bump map is not
   known, and its share of the 3% is not taken out here.
+
+Repeat on the extended bench
+----------------------------
+
+Run r06 repeated the same command on commit ``bf6f4bf``, which adds four bench
+scenarios and the read-back of the candidate rows, with the flow at 7 threads
+on other cores. It gave SIGNOFF PASS with all 17 recorded figures equal to
+r05's, the same 48,738 placed cells, and every own check and the views check
+passing (``r06_signoff_excerpt.txt``).

@@ -4,3 +4,4 @@ r02,1a18dd4,global placement,21.69,0,866.70,,0.0972 (placer estimate),,6329.6,45
 r03,8e1dbb3,global placement,21.69,0,866.70,,0.0972 (placer estimate),,6329.6,45965,content stamps: a touch of a source rebuilt nothing
 r04,1e31910,signoff (whole),85.6,0,,8.8 (FF),0 over real capacity,203 (M6.W.2),6878.2,48805,SIGNOFF FAIL: drc and record; IR 0.88%
 r05,0079918,signoff (whole),67.6,0,,8.1 (FF),10 (global route against 25% derated capacity; detailed route clean),0,6869.7,48738,SIGNOFF PASS from a clean clone; IR 1.15%; power 56.0 mW
+r06,bf6f4bf,signoff (whole),67.6,0,,8.1 (FF),10 (global route against 25% derated capacity; detailed route clean),0,6869.7,48738,SIGNOFF PASS from a clean clone at 7 threads with the extended bench; figures equal to r05; views check passes

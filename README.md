@@ -18,14 +18,14 @@ in the north-east.*
 
 ## Status
 
-Run r05 gave **SIGNOFF PASS** on the routed macro: `make signoff` from a fresh clone of
-commit `0079918`, the whole sign-off command in modes `func` and `shift` at SS, TT and
+Runs r05 and r06 gave **SIGNOFF PASS** on the routed macro: `make signoff` from a fresh
+clone of commit `0079918` (r05) and again of commit `bf6f4bf` (r06, the extended bench,
+same figures), the whole sign-off command in modes `func` and `shift` at SS, TT and
 FF, followed by the project's own checks, which all passed (record in
 [runs/r05_signoff_pass.rst](runs/r05_signoff_pass.rst), excerpt in
 [runs/r05_signoff_excerpt.txt](runs/r05_signoff_excerpt.txt)). Nothing stands in
-`signoff/pending` or `tb/pending`. Later commits change only the testbench (four added
-scenarios and a read-back of the candidate rows), documents and the hand-off views
-target, not the RTL, constraints or layout scripts.
+`signoff/pending` or `tb/pending`. Commits after `bf6f4bf` change only documents and
+run records.
 
 **RTL freeze** was declared at run r04 (commit `1e31910`): die 191.65 x 147.96 um,
 core 189.486 x 145.8 um (1.30:1) at 56.0% starting utilization, 58.3% after routing.
@@ -46,7 +46,7 @@ Open, and not covered by the verdict:
 
 ## Targets against measured results
 
-All figures from run r05 (commit `0079918`) unless noted.
+All figures from run r05 (commit `0079918`), repeated exactly by r06 (commit `bf6f4bf`), unless noted.
 
 | Target (specification) | Limit | Measured |
 | --- | --- | --- |
