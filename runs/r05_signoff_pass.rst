@@ -52,6 +52,27 @@ parasitics of this run, is ``r05_regfile_report.txt``: worst read-path slack
 +185.2 ps, 4.1% of that path's delay in wires, and 381.65 um2 of storage cells
 (up to 1,725 um2 with the read and write logic, which synthesis flattens).
 
+Surviving mutants
+-----------------
+
+The mutant check passes, and the bench gained scenarios for two earlier
+survivors (points behind the camera, CTRL read with inverted write data). The
+survivors left change nothing that the specification defines at the ports:
+
+- ``pose_tuser`` without its reset can stay 1 while ``pose_tvalid`` is low;
+  the specification defines it only with ``pose_tvalid``.
+- The job copy of PROSAC_GROWTH taken on every cycle but the frame-ending one:
+  the sampler takes its own copy at frame start and never reads it again.
+- The hypothesis RAM's clock-gate enable stuck at 1 only costs power.
+- A microcode ROM case match stuck at 1 affects only addresses above the
+  688-word ROM, which the program counter never reaches.
+- The triple capture condition of ``i1`` inverted still loads the same value,
+  since the sampler holds it until the next draw.
+- A window write that reports done one cycle early still reaches the RAM
+  before any later access can.
+- The stride search reporting ready one cycle late delays nothing, since the
+  stride is used after the solve.
+
 Not checked
 -----------
 
