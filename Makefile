@@ -9,7 +9,7 @@ include views.mk
 include tools/xcheck.mk
 include tools/scan.mk
 
-.PHONY: all check model-test gen-test unit-test ucode ucode-check bench-check early regfile-report check-scripts-test signoff
+.PHONY: all check check-steps model-test gen-test unit-test ucode ucode-check bench-check early regfile-report check-scripts-test signoff
 
 all: place
 
@@ -58,7 +58,12 @@ $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.odb ;
 early: $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/place.def --out build/signoff/early
 
-check: model-test gen-test ucode-check unit-test bench-check place equiv early check-floorplan xcheck scan-shift
+CHECK_STEPS = model-test gen-test ucode-check unit-test bench-check place equiv early check-floorplan xcheck scan-shift
+
+check: $(CHECK_STEPS)
+
+check-steps:
+	@echo $(CHECK_STEPS)
 
 # WHOLE SIGN-OFF
 # From a clean checkout: the flow to GDS, the sign-off command, then the project's own
