@@ -19,13 +19,18 @@ set_thread_count $thread_count
 
 # DESIGN
 read_rtl -top p3p_ransac -parameter LANES=$env(LANES) {*}$env(SYNTH_RTL)
+
+# The register file is built as a level of its own, in place with the whole design's
+# timing, so that every one of its cells carries the u_regfile. prefix in the flat
+# netlist and the register-file report can count them.
+set_keep_hierarchy -in_place regfile
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 set_dont_touch [get_cells -hierarchical *u_icg*]
 
 synthesize -stages $out_dir/stages
 
 # RESULTS
-write_netlist $out_dir/p3p_ransac.v
+write_netlist -flat -paths $out_dir/p3p_ransac.v
 report_results
 report_cell_usage
 report_design_area
