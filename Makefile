@@ -72,5 +72,6 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS) --out build/signoff/p3p_ransac
 	$(MAKE) xcheck scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) regfile-report REGFILE_DB=$(FLOW_DIR)/final.odb REGFILE_SPEF=build/signoff/p3p_ransac/parasitics/SS.spef
+	$(MAKE) clock-tree-report CLOCK_TREE_PARASITICS=build/signoff/p3p_ransac/parasitics
 	$(MAKE) port-clock-report slvt-share
 	$(MAKE) views

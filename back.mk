@@ -13,7 +13,7 @@ export BACK_DIR BACK_CORNERS SHIFT_SDC CORNER_LIBS_SS CORNER_LIBS_TT CORNER_LIBS
 BACK_SCRIPTS = flow/settings.tcl flow/back_settings.tcl flow/corners.tcl
 BACK_LIBS = $(CORNER_LIBS_FF) $(CORNER_LIBS_TT)
 
-.PHONY: cts route final gds final-picture port-clock-report slvt-share
+.PHONY: cts route final gds final-picture port-clock-report clock-tree-report slvt-share
 
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
@@ -55,6 +55,30 @@ port-clock-report: $(FLOW_DIR)/final.odb scripts/port_clock_report.tcl
 	  status=$$?; grep -E '^(port|mean|worst|FAIL|PASS)' $(BACK_DIR)/port_clock_$$corner.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# Insertion delay and skew of the registers by clock, with the SRAM clock pins apart, on
+# the sign-off extraction. CLOCK_TREE_PARASITICS may name another run's parasitics.
+# Other constraints go in CLOCK_TREE_SDC, never FLOW_SDC, which would rebuild the flow
+# under the database that the parasitics were extracted from.
+CLOCK_TREE_DB ?= $(FLOW_DIR)/final.odb
+CLOCK_TREE_PARASITICS ?= build/signoff/p3p_ransac/parasitics
+CLOCK_TREE_SDC ?= $(FLOW_SDC)
+CLOCK_TREE_REPORT ?= build/checks/clock_tree_report.txt
+CLOCK_TREE_PART = $(basename $(CLOCK_TREE_REPORT))
+
+clock-tree-report: $(CLOCK_TREE_DB) scripts/clock_tree_report.tcl scripts/clock_sinks.tcl
+	@mkdir -p $(dir $(CLOCK_TREE_REPORT))
+	@rm -f $(CLOCK_TREE_REPORT)
+	@for corner in SS FF; do \
+	  part=$(CLOCK_TREE_PART)_$$corner; \
+	  BACK_CORNERS=$$(echo $$corner | tr A-Z a-z) FLOW_SDC=$(CLOCK_TREE_SDC) CLOCK_TREE_DB=$(CLOCK_TREE_DB) \
+	  CLOCK_TREE_SPEF=$(CLOCK_TREE_PARASITICS)/$$corner.spef CLOCK_TREE_REPORT=$$part.txt \
+	    $(PNR_RUN) scripts/clock_tree_report.tcl > $$part.log 2>&1 || { \
+	    grep -h '^FAIL' $$part.log || { echo "FAIL: clock tree report stopped at $$corner"; tail -5 $$part.log; }; \
+	    exit 1; }; \
+	  cat $$part.txt >> $(CLOCK_TREE_REPORT); \
+	done
+	@cat $(CLOCK_TREE_REPORT)
 
 slvt-share: $(FLOW_DIR)/final.odb scripts/slvt_share.py
 	python3 scripts/slvt_share.py $(FLOW_DIR)/final.def

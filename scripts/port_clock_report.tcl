@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/corners.tcl
+source scripts/clock_sinks.tcl
 set platform $env(PLATFORM_DIR)
 set corner [lindex $corners 0]
 
@@ -47,12 +48,7 @@ set failed 0
 foreach clock {clk hclk} {
   set period [get_property [get_clocks $clock] period]
   set limit [expr {max(0.05 * $period, 30.0)}]
-  set arrivals {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set instance [get_property $pin instance]
-    if {[string match fakeram* [get_name [get_property $instance liberty_cell]]]} continue
-    dict set arrivals [get_name $instance] [get_property $pin arrival_max_rise]
-  }
+  set arrivals [lindex [clock_sink_arrivals $clock] 0]
   set values [dict values $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   puts [format "mean %s %s: %.1f ps over %d registers, insertion %.1f to %.1f ps" \

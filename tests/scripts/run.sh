@@ -90,6 +90,39 @@ else
     SCAN_DIR="$build/scan" SCAN_NETLIST="$build/cut.v"
 fi
 
+# CLOCK TREE REPORT
+# These cases read the routed database, and a checkout without it fails them. The
+# database is linked into the test folder so that make finds no rule for it and never
+# starts the flow.
+if [ ! -s "$flow/final.odb" ]; then
+  echo "CHECK TEST FAIL missing $flow/final.odb (run make final first)"
+  failures+=("clock_tree_database")
+else
+  ln -s "$(realpath "$flow/final.odb")" "$build/final.odb"
+  clock_tree=(CLOCK_TREE_DB="$build/final.odb" CLOCK_TREE_REPORT="$build/clock_tree/report.txt")
+
+  # Parasitics that were never written.
+  expect_failure clock_tree_no_spef "FAIL: cannot read parasitics" clock-tree-report \
+    "${clock_tree[@]}" CLOCK_TREE_PARASITICS="$build/no_parasitics"
+
+  # Parasitics of one data net leave every clock net unannotated.
+  mkdir -p "$build/data_net_only"
+  cp tests/cases/back/data_net_only.spef "$build/data_net_only/SS.spef"
+  expect_failure clock_tree_unannotated "FAIL: [0-9]+ clock network drivers without parasitics" clock-tree-report \
+    "${clock_tree[@]}" CLOCK_TREE_PARASITICS="$build/data_net_only"
+
+  # A fabric clock without a source port stays ideal.
+  sed 's/^create_clock -name hclk -period 2500 \[get_ports hclk\]$/create_clock -name hclk -period 2500/' \
+    constraints/func.sdc > "$build/virtual_hclk.sdc"
+  if cmp -s constraints/func.sdc "$build/virtual_hclk.sdc"; then
+    echo "CHECK TEST FAIL virtual clock edit did not apply to constraints/func.sdc"
+    failures+=("clock_tree_virtual_edit")
+  else
+    expect_failure clock_tree_ideal "FAIL: clock hclk is ideal" clock-tree-report \
+      "${clock_tree[@]}" CLOCK_TREE_SDC="$build/virtual_hclk.sdc" CLOCK_TREE_PARASITICS="$build/data_net_only"
+  fi
+fi
+
 if [ ${#failures[@]} -gt 0 ]; then
   echo "check tests failed: ${failures[*]}"
   exit 1

@@ -1,0 +1,142 @@
+source flow/settings.tcl
+source flow/corners.tcl
+source flow/scan_lib.tcl
+source scripts/clock_sinks.tcl
+set corner [lindex $corners 0]
+
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}
+
+# INPUTS
+set database [expr {[info exists env(CLOCK_TREE_DB)] ? $env(CLOCK_TREE_DB) : "$env(FLOW_DIR)/final.odb"}]
+set spef [expr {[info exists env(CLOCK_TREE_SPEF)] ? $env(CLOCK_TREE_SPEF) : ""}]
+if {![info exists env(CLOCK_TREE_REPORT)]} { fail "CLOCK_TREE_REPORT names no report file" }
+set report_file $env(CLOCK_TREE_REPORT)
+if {![file readable $database]} { fail "cannot read the database $database" }
+if {$spef eq "" || ![file readable $spef]} { fail "cannot read parasitics '$spef'" }
+
+# DESIGN AND CLOCKS
+read_db $database
+set ::clock_tree_built 1
+read_sdc $env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach clock {clk hclk} {
+  set object [get_clocks -quiet $clock]
+  if {$object eq ""} { fail "no clock $clock in $env(FLOW_SDC)" }
+  if {![get_property $object is_propagated]} { fail "clock $clock is ideal, so its insertion delay is not timed" }
+}
+if {[catch {read_spef $spef} message]} { fail "parasitics $spef not read: $message" }
+
+# CLOCK NET ANNOTATION
+# A clock net left out of the file would be timed on its pin loads alone, so every
+# unannotated driver is looked up and none may carry a clock.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set counts {}
+set clock_drivers {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    dict set counts $kind $count
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} continue
+  set object [get_pins -quiet $name]
+  if {$object eq ""} { set object [get_ports -quiet $name] }
+  if {$object eq ""} { fail "unparsed line in the annotation report: $line" }
+  if {[llength [get_property $object clocks]] > 0} { lappend clock_drivers $name }
+}
+foreach kind {unannotated {partially unannotated}} {
+  if {![dict exists $counts $kind]} { fail "the annotation report gives no count of $kind drivers" }
+}
+if {[llength $clock_drivers] > 0} {
+  fail "[llength $clock_drivers] clock network drivers without parasitics in $spef, such as [lindex $clock_drivers 0]"
+}
+
+# TREE STRUCTURE
+# Registers and clock gates by clock port, with the registers whose clock comes from a
+# gate through buffers only.
+set block [ord::get_db_block]
+set tree_registers {}
+set gated_registers {}
+set gates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    dict incr gates [clock_root $inst]
+    continue
+  }
+  if {![is_flop $master]} continue
+  set root [clock_root $inst]
+  dict incr tree_registers $root
+  set source [net_source [pin_net $inst CLK]]
+  if {$source ne "" && ![string match "*dbBTerm*" $source] && [string match ICG* [[[$source getInst] getMaster] getName]]} {
+    dict incr gated_registers $root
+  }
+}
+
+# INSERTION DELAY
+set expected_srams 9                 ;# four bearing banks, four point banks, hypothesis store
+set rows {}
+foreach clock {clk hclk} {
+  if {[catch {clock_sink_arrivals $clock middle} sinks]} { fail $sinks }
+  lassign $sinks registers srams
+  set values [dict values $registers]
+  if {[llength $values] == 0} { fail "clock $clock reaches no register" }
+  set walked [expr {[dict exists $tree_registers $clock] ? [dict get $tree_registers $clock] : 0}]
+  if {$walked != [llength $values]} {
+    fail "clock $clock times [llength $values] registers, and its tree reaches $walked"
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set means $clock $mean
+  dict set sram_arrivals $clock $srams
+  set gate_count [expr {[dict exists $gates $clock] ? [dict get $gates $clock] : 0}]
+  set gated_count [expr {[dict exists $gated_registers $clock] ? [dict get $gated_registers $clock] : 0}]
+  lappend rows [format "%-6s %9d %12d %6d %7.1f %7.1f %7.1f %7.1f" \
+    $clock [llength $values] $gated_count $gate_count $low $mean $high [expr {$high - $low}]]
+}
+
+# SRAM CLOCK PINS
+# The lead is the register mean of clk less the arrival at the SRAM clock pin.
+if {[dict size [dict get $sram_arrivals hclk]] > 0} { fail "[dict size [dict get $sram_arrivals hclk]] SRAM clock pins on hclk, none expected" }
+set srams [dict get $sram_arrivals clk]
+if {[dict size $srams] != $expected_srams} {
+  fail "[dict size $srams] SRAM clock pins on clk, $expected_srams expected"
+}
+set sram_rows {}
+set leads {}
+foreach name [lsort [dict keys $srams]] {
+  set arrival [dict get $srams $name]
+  set lead [expr {[dict get $means clk] - $arrival}]
+  lappend leads $lead
+  lappend sram_rows [format "%-50s %7.1f %7.1f" $name $arrival $lead]
+}
+
+# REPORT
+set unannotated [dict get $counts unannotated]
+set partial [dict get $counts {partially unannotated}]
+set lines [list \
+  "Clock tree at $corner" \
+  "database      $database" \
+  "parasitics    $spef, $unannotated drivers unannotated and $partial in part, none of them on a clock net" \
+  "constraints   $env(FLOW_SDC), clocks propagated" \
+  "insertion     rising edge at the clock pin, mean of the early and late arrival (no OCV derate)" \
+  "skew          largest less smallest insertion among the registers of the clock" \
+  "lead          clk register mean less the arrival at the SRAM clock pin" \
+  "" \
+  "clock  registers behind gates  gates  min ps mean ps  max ps skew ps" \
+  {*}$rows \
+  "" \
+  [format "%-50s %7s %7s" "SRAM clock pin on clk" "arrival" "lead"] \
+  {*}$sram_rows \
+  [format "lead over the clk register mean: %.1f to %.1f ps" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]] \
+  ""]
+set out [open $report_file w]
+foreach line $lines {
+  puts $line
+  puts $out $line
+}
+close $out
