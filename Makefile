@@ -9,7 +9,8 @@ include views.mk
 include tools/xcheck.mk
 include tools/scan.mk
 
-.PHONY: all check check-steps model-test gen-test unit-test ucode ucode-check bench-check early regfile-report check-scripts-test signoff
+.PHONY: all check check-steps model-test gen-test unit-test ucode ucode-check bench-check early regfile-report \
+        pin-table pin-table-check check-scripts-test signoff
 
 all: place
 
@@ -39,15 +40,42 @@ check-scripts-test:
 	bash tests/scripts/run.sh
 
 # REGISTER-FILE REPORT
+# One timer session per corner, setup read at ss and hold at ff. The cell count is
+# written by the first session. Without parasitics the wires are estimated.
 REGFILE_DB ?= $(FLOW_DIR)/place.odb
-REGFILE_SPEF ?=
+REGFILE_PARASITICS ?=
+REGFILE_NETLIST ?= $(FLOW_NETLIST)
+REGFILE_SDC ?= $(FLOW_SDC)
 REGFILE_REPORT ?= build/checks/regfile_report.txt
+REGFILE_CORNERS = ss ff
+REGFILE_PARTS = $(foreach corner,$(REGFILE_CORNERS),$(REGFILE_REPORT:.txt=)_$(corner).txt)
 
-regfile-report: $(REGFILE_DB)
+regfile-report: $(REGFILE_DB) $(CORNER_LIBS_SS) $(CORNER_LIBS_FF)
 	mkdir -p $(dir $(REGFILE_REPORT))
-	REGFILE_DB=$(REGFILE_DB) REGFILE_SPEF=$(REGFILE_SPEF) REGFILE_REPORT=$(REGFILE_REPORT) \
-	  $(PNR_RUN) scripts/regfile_report.tcl > $(REGFILE_REPORT:.txt=.log) 2>&1 || (tail -5 $(REGFILE_REPORT:.txt=.log); exit 1)
+	rm -f $(REGFILE_REPORT) $(REGFILE_PARTS)
+	@cells=1; for corner in $(REGFILE_CORNERS); do \
+	  part=$(REGFILE_REPORT:.txt=)_$$corner; \
+	  spef=$(if $(REGFILE_PARASITICS),$(REGFILE_PARASITICS)/$$(echo $$corner | tr a-z A-Z).spef); \
+	  BACK_CORNERS=$$corner REGFILE_CELLS=$$cells REGFILE_DB=$(REGFILE_DB) REGFILE_SPEF=$$spef \
+	    REGFILE_NETLIST=$(REGFILE_NETLIST) REGFILE_SDC=$(REGFILE_SDC) REGFILE_PART=$$part.txt \
+	    $(PNR_RUN) scripts/regfile_report.tcl > $$part.log 2>&1 || { grep -E '^(FAIL|Error)' $$part.log || tail -5 $$part.log; exit 1; }; \
+	  cells=0; \
+	done
+	cat $(REGFILE_PARTS) > $(REGFILE_REPORT)
 	cat $(REGFILE_REPORT)
+
+# PIN TABLE
+# doc/pins.rst is generated from the routed DEF and committed with its generator.
+PIN_DEF ?= $(FLOW_DIR)/final.def
+PIN_TABLE = doc/pins.rst
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
+
+pin-table: $(PIN_DEF)
+	$(PYTHON) scripts/pin_table.py $(PIN_DEF) --output $(PIN_TABLE)
+
+pin-table-check: $(PIN_DEF)
+	$(PYTHON) scripts/pin_table.py $(PIN_DEF) --check $(PIN_TABLE)
 
 # SIGN-OFF GROUPS RUN ON EVERY LANDING
 bench-check:
@@ -71,7 +99,7 @@ check-steps:
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS) --out build/signoff/p3p_ransac
 	$(MAKE) xcheck scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
-	$(MAKE) regfile-report REGFILE_DB=$(FLOW_DIR)/final.odb REGFILE_SPEF=build/signoff/p3p_ransac/parasitics/SS.spef
+	$(MAKE) regfile-report REGFILE_DB=$(FLOW_DIR)/final.odb REGFILE_PARASITICS=build/signoff/p3p_ransac/parasitics
 	$(MAKE) clock-tree-report CLOCK_TREE_PARASITICS=build/signoff/p3p_ransac/parasitics
-	$(MAKE) port-clock-report slvt-share
+	$(MAKE) port-clock-report slvt-share pin-table-check
 	$(MAKE) views

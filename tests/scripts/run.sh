@@ -45,6 +45,41 @@ sed 's/u_sequencer\.uword\\\[/u_sequencer.spare\\[/g' "$flow/place.def" > "$buil
 expect_failure regfile_no_path "0 of 40 microword read address flops found" regfile-report \
   REGFILE_DB="$build/no_read_path.def" REGFILE_REPORT="$build/regfile_no_path.txt"
 
+# The cases below read a copy of the placed layout, so that make never rebuilds it
+# for a changed constraint file.
+cp "$flow/place.def" "$build/place.def"
+
+# A layout without its synthesis netlist cannot tell the cells that the layout added.
+expect_failure regfile_no_netlist "synthesis netlist .* not found" regfile-report \
+  REGFILE_DB="$build/place.def" REGFILE_REPORT="$build/regfile_no_netlist.txt" REGFILE_NETLIST="$build/missing.v"
+
+# A parasitics folder without the corner's file.
+expect_failure regfile_no_parasitics "parasitics .*SS.spef not found" regfile-report \
+  REGFILE_DB="$build/place.def" REGFILE_REPORT="$build/regfile_no_parasitics.txt" REGFILE_PARASITICS="$build"
+
+# Each exception below touches a register-file path, and each must fail the report.
+regfile_exception() {
+  local name=$1 pattern=$2 line=$3
+  { cat constraints/func.sdc; echo "$line"; } > "$build/$name.sdc"
+  expect_failure "$name" "$pattern" regfile-report \
+    REGFILE_DB="$build/place.def" REGFILE_REPORT="$build/$name.txt" REGFILE_SDC="$build/$name.sdc"
+}
+regfile_exception regfile_multicycle "is captured at 2352.0 ps, not 1176.0 ps" \
+  'set_multicycle_path -setup 2 -to [get_pins {u_regfile.g_entry[3].word[5]$_DFF_P_/D}]'
+regfile_exception regfile_max_delay "is under a max or min delay" \
+  'set_max_delay 1000 -to [get_pins {g_lane[2].u_fma_lane.op_b[22]$_DFF_P_/D}]'
+regfile_exception regfile_false_pair "exception may apply to register-file paths: set_false_path" \
+  'set_false_path -from [get_cells {u_sequencer.uword[200]$_DFF_P_}] -to [get_pins {g_lane[2].u_fma_lane.op_b[21]$_DFF_P_/D}]'
+regfile_exception regfile_false_end "1055 of 1056 write ends timed for setup" \
+  'set_false_path -to [get_pins {u_regfile.g_entry[9].word[1]$_DFF_P_/D}]'
+regfile_exception regfile_group "is in path group regfile_words" \
+  'group_path -name regfile_words -to [get_pins {u_regfile.g_entry[4].word[*]$_DFF_P_/D}]'
+
+# A clock of 700 ps leaves the read paths short of time.
+sed 's/^create_clock -name clk -period 1176 /create_clock -name clk -period 700 /' constraints/func.sdc > "$build/regfile_slack.sdc"
+expect_failure regfile_slack "misses by -[0-9.]+ ps" regfile-report \
+  REGFILE_DB="$build/place.def" REGFILE_REPORT="$build/regfile_slack.txt" REGFILE_SDC="$build/regfile_slack.sdc"
+
 # FOUR-STATE SIMULATION
 # The result stream's last flag loses its reset, so it stays unknown while idle.
 sed '/if (rst) begin/,/end else if (move)/{/pose_tlast  <= 1.b0;/d}' rtl/pose_emit.sv > "$build/pose_emit.sv"
@@ -120,6 +155,27 @@ else
   else
     expect_failure clock_tree_ideal "FAIL: clock hclk is ideal" clock-tree-report \
       "${clock_tree[@]}" CLOCK_TREE_SDC="$build/virtual_hclk.sdc" CLOCK_TREE_PARASITICS="$build/data_net_only"
+  fi
+fi
+
+# PIN TABLE
+# The last pose data bit moves two M4 tracks north of where the committed table has it.
+final_def="$flow/final.def"
+if [ ! -s "$final_def" ]; then
+  echo "CHECK TEST FAIL missing $final_def (run make gds first)"
+  failures+=("pin_moved")
+else
+  mkdir -p "$build/pin_moved"
+  awk '$2 == "pose_tdata[63]" { moving = 1 }
+       moving && $1 == "+" && $2 == "FIXED" { $5 += 96; moving = 0 }
+       { print }
+       /^END PINS/ { exit }' "$final_def" > "$build/pin_moved/final.def"
+  if cmp -s <(awk '{ print } /^END PINS/ { exit }' "$final_def") "$build/pin_moved/final.def"; then
+    echo "CHECK TEST FAIL pin move did not apply to $final_def"
+    failures+=("pin_moved")
+  else
+    expect_failure pin_moved "PINS FAIL doc/pins.rst differs" pin-table-check \
+      PIN_DEF="$build/pin_moved/final.def"
   fi
 fi
 

@@ -78,8 +78,9 @@ equivalence tools listed with their versions in [tools/README.rst](tools/README.
 | `make check` | the test command: model, generator and unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan and scan target check, the four-state check and the scan shift simulation |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and scan stitching into `build/flow` |
 | `make ucode` | regenerates the microcode package from the reference model |
-| `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run, the own checks (four-state, scan shift, register-file report, port clocks, SLVT share) and the hand-off views |
+| `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run, the own checks (four-state, scan shift, register-file report, port clocks, SLVT share, pin table) and the hand-off views |
 | `make views` | GDS, LEF abstract, Liberty at SS, TT and FF, netlists, scan definition, SPEF and SDC into `build/flow/views` |
+| `make pin-table` | regenerates the pin table `doc/pins.rst` from the routed DEF; `make pin-table-check` fails when the two differ |
 
 `build/` is a local folder (a link to a cache folder on the build machine) and is never
 committed.
@@ -95,8 +96,8 @@ committed.
 | `tests/` | model, generator, unit and script tests; `tests/cases/` holds generated test inputs with their generators |
 | `constraints/` | SDC for the functional and the scan shift mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and view scripts |
-| `scripts/` | own checks: floorplan targets, register-file report, four-state check, scan shift, port clocks, SLVT share, views |
+| `scripts/` | own checks: floorplan targets, register-file report, four-state check, scan shift, port clocks, SLVT share, views, pin table |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
-| `doc/` | specification, interface specification, integration notes, design review |
+| `doc/` | specification, interface specification, integration notes with the generated pin table, design review |
 | `runs/` | run table and run records |
 | `tools/` | everything that names a particular tool |
