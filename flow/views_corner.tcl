@@ -8,13 +8,16 @@ set_thread_count $env(FLOW_THREADS)
 read_db $flow_dir/final.odb
 
 # PARASITICS
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views_dir/spef/p3p_ransac_$corner.spef
+# The delivered parasitics are the sign-off extraction of this corner, so that the
+# models and a timer at the SoC see the wires that were signed off.
 read_spef $views_dir/spef/p3p_ransac_$corner.spef
 
 # TIMING MODEL
 # The parasitics are read ahead of the constraints, because the port delays are
 # taken from the mean register clock arrival when the constraints are read.
+# The model's delay arcs and clock tree paths come out without the derates, while its
+# setup and hold constraints include them, so the top must apply the same derates to
+# the model once.
 set ::clock_tree_built 1
 read_sdc $env(VIEWS_SDC)
 set_propagated_clock [all_clocks]

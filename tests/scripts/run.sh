@@ -11,12 +11,12 @@ mkdir -p "$build"
 
 failures=()
 
-# Runs a make target that must fail, and must say why in the expected words.
-expect_failure() {
+# Runs a command that must fail, and must say why in the expected words.
+expect_command_failure() {
   local name=$1 pattern=$2
   shift 2
   local log="$build/$name.log"
-  if make -s "$@" > "$log" 2>&1; then
+  if "$@" > "$log" 2>&1; then
     echo "CHECK TEST FAIL $name passed on a bad input"
     failures+=("$name")
   elif ! grep -qE "$pattern" "$log"; then
@@ -27,9 +27,26 @@ expect_failure() {
   fi
 }
 
+expect_failure() {
+  local name=$1 pattern=$2
+  shift 2
+  expect_command_failure "$name" "$pattern" make -s "$@"
+}
+
 for input in "$flow/place.def" "$flow/place.v" "$flow/p3p_ransac.scandef"; do
   if [ ! -s "$input" ]; then
     echo "CHECK TEST FAIL missing $input (run make place first)"
+    exit 1
+  fi
+done
+
+views="$flow/views"
+signoff=${VIEWS_SIGNOFF:-build/signoff/p3p_ransac}
+for input in "$views/sdc/p3p_ransac_func_ss.sdc" "$views/sdc/p3p_ransac_func_ff.sdc" "$views/arrival/func_ss.tsv" \
+             "$views/timing/func_ss.tsv" "$views/timing/func_ff.tsv" \
+             "$signoff/report.json" "$signoff/timing/func/SS/sta.tsv" "$signoff/timing/func/FF/sta.tsv"; do
+  if [ ! -s "$input" ]; then
+    echo "CHECK TEST FAIL missing $input (run make views after a sign-off run, named by VIEWS_SIGNOFF)"
     exit 1
   fi
 done
@@ -177,6 +194,154 @@ else
     expect_failure pin_moved "PINS FAIL doc/pins.rst differs" pin-table-check \
       PIN_DEF="$build/pin_moved/final.def"
   fi
+fi
+
+
+# DELIVERED CONSTRAINTS
+# A port delay that still asks the timer session for the mean clock arrival.
+sed 's/^set_output_delay {\*}$core_ref -max 470 $pose_outputs$/set_output_delay -clock clk -max [expr {470 - [mean_clock_arrival clk]}] $pose_outputs/' \
+  constraints/func.sdc > "$build/arrival_call.sdc"
+if cmp -s constraints/func.sdc "$build/arrival_call.sdc"; then
+  echo "CHECK TEST FAIL arrival call mutation did not apply to constraints/func.sdc"
+  failures+=("sdc_arrival_call_mutation")
+else
+  expect_command_failure sdc_arrival_call "refers to mean_clock_arrival" \
+    python3 scripts/deliver_sdc.py "$build/arrival_call.sdc" "$views/arrival/func_ss.tsv" -o "$build/arrival_call_out.sdc"
+fi
+
+# TIMING OF THE DELIVERED VIEWS
+# The match stream's late input delay moves by 100 ps at ss.
+mkdir -p "$build/shifted_sdc"
+cp "$views/sdc/p3p_ransac_func_ff.sdc" "$build/shifted_sdc/"
+awk '$1 == "set_input_delay" && $4 == "-max" && $6 == "$match_inputs" { $5 += 100 } { print }' \
+  "$views/sdc/p3p_ransac_func_ss.sdc" > "$build/shifted_sdc/p3p_ransac_func_ss.sdc"
+if cmp -s "$views/sdc/p3p_ransac_func_ss.sdc" "$build/shifted_sdc/p3p_ransac_func_ss.sdc"; then
+  echo "CHECK TEST FAIL shift did not apply to $views/sdc/p3p_ransac_func_ss.sdc"
+  failures+=("views_timing_shift")
+else
+  expect_failure views_timing_shift "FAIL ss setup match" check-views-timing \
+    VIEWS_TIMING_SDC_DIR="$build/shifted_sdc" VIEWS_TIMING_DIR="$build/shifted_timing" VIEWS_SIGNOFF="$signoff"
+fi
+
+# A sign-off run without the fast corner's timing report.
+mkdir -p "$build/signoff/timing/func/SS"
+ln -s "$(realpath "$signoff/report.json")" "$build/signoff/report.json"
+ln -s "$(realpath "$signoff/timing/func/SS/sta.tsv")" "$build/signoff/timing/func/SS/sta.tsv"
+ln -s "$(realpath "$signoff/parasitics")" "$build/signoff/parasitics"
+expect_failure views_timing_no_report "timing/func/FF/sta.tsv is missing" check-views-timing \
+  VIEWS_SIGNOFF="$build/signoff"
+
+# A timing table with a slack that is not a number.
+mkdir -p "$build/unparsed_timing"
+cp "$views/timing/func_ss.tsv" "$build/unparsed_timing/"
+awk -F '\t' -v OFS='\t' 'NR == 5 { $2 = "n/a" } { print }' "$views/timing/func_ff.tsv" > "$build/unparsed_timing/func_ff.tsv"
+expect_failure views_timing_unparsed "func_ff.tsv:5: line not understood" check-views-timing \
+  VIEWS_TIMING_DIR="$build/unparsed_timing" VIEWS_SIGNOFF="$signoff"
+
+# HAND-OFF VIEWS
+# These cases need the routed views and the boundary timing that make views leaves.
+# Each runs the views check on a folder of links to the real views, with one view
+# replaced by a faulty copy.
+views=$flow/views
+checks=$flow/views_check
+views_ready=1
+for input in "$views/lib/p3p_ransac_ss.lib" "$views/p3p_ransac.lef" "$views/p3p_ransac.v" \
+             "$views/p3p_ransac_scan.txt" "$checks/boundary_ss.tsv" "$checks/abstract.log"; do
+  if [ ! -s "$input" ]; then
+    echo "CHECK TEST FAIL missing $input (run make views first)"
+    failures+=("views_inputs")
+    views_ready=0
+  fi
+done
+
+# Links the real views into a new folder, all but the named view.
+views_copy() {
+  local copy=$1 replaced=$2
+  rm -rf "$copy"
+  cp -as "$(realpath "$views")" "$copy"
+  rm "$copy/$replaced"
+}
+
+if [ $views_ready -eq 1 ]; then
+  # A model whose clock-to-output arcs of pose_tvalid carry 25 ps more, as a driving
+  # cell on the clock port would add, and whose clk tree paths carry the same.
+  views_copy "$build/views_shifted" lib/p3p_ransac_ss.lib
+  python3 - "$views/lib/p3p_ransac_ss.lib" "$build/views_shifted/lib/p3p_ransac_ss.lib" <<'PYTHON'
+import re
+import sys
+
+source, target = sys.argv[1:]
+lines = open(source).read().split("\n")
+pin = kind = table = None
+in_values = False
+shifted = 0
+for index, line in enumerate(lines):
+    opened = re.match(r'\s*pin\("([^"]+)"\)', line)
+    timing = re.search(r"timing_type : (\w+)", line)
+    group = re.match(r"\s*(\w+)\(\w*\) \{", line)
+    pin = opened.group(1) if opened else pin
+    kind = timing.group(1) if timing else kind
+    table = group.group(1) if group else table
+    in_values = in_values or line.lstrip().startswith("values(")
+    wanted = (pin, kind) in (("pose_tvalid", "rising_edge"), ("clk", "max_clock_tree_path"))
+    if in_values and wanted and table in ("cell_rise", "cell_fall"):
+        lines[index] = re.sub(r"-?\d+(\.\d+)?", lambda value: f"{float(value.group(0)) + 25:.2f}", line)
+        shifted += 1
+    in_values = in_values and not line.rstrip().endswith(");")
+open(target, "w").write("\n".join(lines))
+print(f"{shifted} table rows shifted")
+PYTHON
+  expect_failure boundary_arc "boundary ss: pose_tvalid late rise" check-views \
+    VIEWS_DIR="$build/views_shifted" VIEWS_CORNERS=ss
+  expect_failure boundary_clock_tree "boundary ss: clk max_clock_tree_path" check-views \
+    VIEWS_DIR="$build/views_shifted" VIEWS_CORNERS=ss
+
+  # An abstract with one pin on a layer that the technology does not have.
+  views_copy "$build/views_bad_layer" p3p_ransac.lef
+  sed '0,/LAYER M5 ;/s//LAYER M10 ;/' "$views/p3p_ransac.lef" > "$build/views_bad_layer/p3p_ransac.lef"
+  rm -rf "$build/views_bad_layer_checks"
+  cp -as "$(realpath "$checks")" "$build/views_bad_layer_checks"
+  rm "$build/views_bad_layer_checks/abstract.log"
+  if ! make -s "$build/views_bad_layer_checks/abstract.log" VIEWS_DIR="$build/views_bad_layer" \
+      VIEWS_CHECK_DIR="$build/views_bad_layer_checks" > "$build/abstract_read.log" 2>&1; then
+    echo "CHECK TEST FAIL the abstract with a bad layer could not be read, see $build/abstract_read.log"
+    failures+=("abstract_read")
+  else
+    expect_failure abstract_read "abstract.log: .*undefined layer" check-views \
+      VIEWS_DIR="$build/views_bad_layer" VIEWS_CHECK_DIR="$build/views_bad_layer_checks"
+  fi
+
+  # An abstract whose first VDD strap lies 2 um off the drawn one.
+  views_copy "$build/views_moved_strap" p3p_ransac.lef
+  awk '/PIN VDD/ { supply = 1 } supply && $1 == "RECT" && !moved { $2 += 2; $4 += 2; moved = 1 } { print }' \
+    "$views/p3p_ransac.lef" > "$build/views_moved_strap/p3p_ransac.lef"
+  expect_failure lef_drawn "supply pin VDD is not the layout's" check-views VIEWS_DIR="$build/views_moved_strap"
+
+  # A scan view with two neighbours of chain 2 listed the other way round.
+  views_copy "$build/views_scan_order" p3p_ransac_scan.txt
+  awk '$1 == "chain_2" && $2 == 10 { held = $3; flop = $4; next }
+       $1 == "chain_2" && $2 == 11 { print $1, 10, held, $4; print $1, 11, $3, flop; next } { print }' \
+    "$views/p3p_ransac_scan.txt" > "$build/views_scan_order/p3p_ransac_scan.txt"
+  expect_failure scan_order "netlist: chain_2 position 10" check-views VIEWS_DIR="$build/views_scan_order"
+
+  # A netlist in which the scan input of one flop of chain 2 is tied low.
+  views_copy "$build/views_scan_cut" p3p_ransac.v
+  python3 - "$views/p3p_ransac_scan.txt" "$views/p3p_ransac.v" "$build/views_scan_cut/p3p_ransac.v" <<'PYTHON'
+import re
+import sys
+
+scan, netlist, cut = sys.argv[1:]
+flops = [line.split()[3] for line in open(scan) if line.startswith("chain_2 ") and line.split()[1] == "500"]
+lines = open(netlist).read().split("\n")
+start = next(index for index, line in enumerate(lines) if line.split()[1:2] == ["\\" + flops[0]])
+for index in range(start, start + 10):
+    if ".SI(" in lines[index]:
+        lines[index] = re.sub(r"\.SI\([^)]*\)", ".SI(1'b0)", lines[index])
+        break
+open(cut, "w").write("\n".join(lines))
+print(f"chain_2 cut at {flops[0]}")
+PYTHON
+  expect_failure scan_cut_view "chain chain_2 reaches 0 scan inputs" check-views VIEWS_DIR="$build/views_scan_cut"
 fi
 
 if [ ${#failures[@]} -gt 0 ]; then

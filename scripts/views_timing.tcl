@@ -1,0 +1,31 @@
+set_thread_count $env(FLOW_THREADS)
+
+# DELIVERED VIEWS
+# Only what an integrator gets: the kit's Liberty of the corner, the netlist, the
+# parasitics and the constraints of the views.
+foreach lib $env(TIMING_LIBS) { read_liberty $lib }
+read_verilog $env(TIMING_NETLIST)
+if {![link_design -no_black_boxes p3p_ransac]} {
+  puts "Error: the netlist holds cells that no Liberty file describes"
+  exit 1
+}
+read_spef $env(TIMING_SPEF)
+read_sdc $env(TIMING_SDC)
+
+# WORST PATH TO EVERY ENDPOINT
+set out [open $env(TIMING_TABLE) w]
+foreach {check side} {setup max hold min} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    puts "Error: no $check paths found"
+    exit 1
+  }
+  foreach end $ends {
+    set clock [get_property $end endpoint_clock]
+    puts $out [join [list $check [format %.3f [get_property $end slack]] \
+      [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]] \
+      [expr {$clock eq "" ? "-" : [get_name $clock]}]] "\t"]
+  }
+  puts "$check: [llength $ends] endpoints"
+}
+close $out
