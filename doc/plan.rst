@@ -13,7 +13,9 @@ are kept in the design review.
 
 The macro is flat. The register file and the lanes form one region of the
 layout, so every register-file path is timed as a plain flop-to-flop path
-with no boundary budget.
+with no boundary budget. Synthesis keeps the register file as a level of its
+own and writes the netlist flat with the level's name in every cell name, so
+that its cells can be counted in the routed database.
 
 Units
 =====
