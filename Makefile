@@ -2,6 +2,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG = signoff/p3p_ransac.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+REGFILE_REPORT ?= build/checks/regfile_report.txt
 
 include flow.mk
 include back.mk
@@ -46,7 +47,6 @@ REGFILE_DB ?= $(FLOW_DIR)/place.odb
 REGFILE_PARASITICS ?=
 REGFILE_NETLIST ?= $(FLOW_NETLIST)
 REGFILE_SDC ?= $(FLOW_SDC)
-REGFILE_REPORT ?= build/checks/regfile_report.txt
 REGFILE_CORNERS = ss ff
 REGFILE_PARTS = $(foreach corner,$(REGFILE_CORNERS),$(REGFILE_REPORT:.txt=)_$(corner).txt)
 
@@ -57,6 +57,7 @@ regfile-report: $(REGFILE_DB) $(CORNER_LIBS_SS) $(CORNER_LIBS_FF)
 	  part=$(REGFILE_REPORT:.txt=)_$$corner; \
 	  spef=$(if $(REGFILE_PARASITICS),$(REGFILE_PARASITICS)/$$(echo $$corner | tr a-z A-Z).spef); \
 	  BACK_CORNERS=$$corner REGFILE_CELLS=$$cells REGFILE_DB=$(REGFILE_DB) REGFILE_SPEF=$$spef \
+	    REGFILE_SOURCE="commit $$(git describe --always --dirty --abbrev=7 2>/dev/null || echo unknown), parasitics of $(or $(REGFILE_PARASITICS),no run)" \
 	    REGFILE_NETLIST=$(REGFILE_NETLIST) REGFILE_SDC=$(REGFILE_SDC) REGFILE_PART=$$part.txt \
 	    $(PNR_RUN) scripts/regfile_report.tcl > $$part.log 2>&1 || { grep -E '^(FAIL|Error)' $$part.log || tail -5 $$part.log; exit 1; }; \
 	  cells=0; \

@@ -14,7 +14,7 @@ VIEWS_ARRIVAL_DIR = $(VIEWS_DIR)/arrival
 VIEWS_ARRIVALS = $(foreach name,$(VIEWS_SDC_NAMES),$(VIEWS_ARRIVAL_DIR)/$(name).tsv)
 VIEWS_FILES = $(VIEWS_DIR)/p3p_ransac.gds $(VIEWS_DIR)/p3p_ransac.lef $(VIEWS_DIR)/p3p_ransac.v \
               $(VIEWS_DIR)/p3p_ransac.pg.v $(VIEWS_DIR)/p3p_ransac.scandef $(VIEWS_DIR)/p3p_ransac_scan.txt \
-              $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS)
+              $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_DIR)/p3p_ransac_regfile_report.txt
 
 # The delivered views are timed as an integrator would and compared with this sign-off run.
 VIEWS_SIGNOFF ?= build/signoff/p3p_ransac
@@ -55,6 +55,12 @@ $(VIEWS_DIR)/p3p_ransac.lef $(VIEWS_DIR)/p3p_ransac.v $(VIEWS_DIR)/p3p_ransac.pg
 	VIEWS_DIR=$(VIEWS_DIR) BACK_CORNERS=ss $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || \
 	  (tail -20 $(VIEWS_DIR)/views.log; exit 1)
 	$(PNR_LOG_CHECK) $(VIEWS_DIR)/views.log
+
+# The register-file report goes with the views as a document of its own. It names the
+# commit, the database and the parasitics it was made from.
+$(VIEWS_DIR)/p3p_ransac_regfile_report.txt: $(REGFILE_REPORT)
+	mkdir -p $(@D)
+	cp $< $@
 
 # The chains as a table for the integrator: ports, clock, length and order, with the
 # value each flop holds against the bit shifted in.

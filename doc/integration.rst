@@ -2,10 +2,15 @@
 p3p_ransac integration notes
 ==================================
 
-``p3p_ransac`` is delivered as a hard macro of 191.65 x 147.96 um with its
-own power grid up to M9. The SoC places it once, joins its supplies on M9,
-routes to its pins on M4 to M6 and times it with the Liberty views below.
-The ports and their behaviour are in the interface specification.
+``p3p_ransac`` is delivered as a flat hard macro of 191.646 x 147.96 um with
+its own power grid up to M9. The SoC places it once in R0, lands its supplies
+on the M9 straps from above, routes to the signal pins at the die edge on M4
+to M6 and times it with the Liberty views below. The ports and their behaviour
+are specified in the interface specification.
+
+Each figure below names the run that produced it. Run r08 is the whole
+sign-off of commit ``b139bf1`` from a fresh clone, with the project's own
+checks and the views checks (``runs/r08_record.rst``).
 
 Views
 =====
@@ -13,70 +18,266 @@ Views
 ``make views`` writes every view into ``build/flow/views`` from the routed
 database. Views are built, never committed.
 
-==============================  ===================================================
-View                            Contents
-==============================  ===================================================
-``p3p_ransac.gds``              layout, standard cells as instances; the SRAMs are
-                                abstracts without layout and must be merged from
-                                the SRAM provider's GDS
-``p3p_ransac.lef``              abstract: 252 signal pins, VDD and VSS on M9,
-                                every used layer blocked over the die
-``lib/p3p_ransac_{ss,tt,ff}``   timing models, one corner each
-``p3p_ransac.v``                logical netlist, without taps, fill and decap
-``p3p_ransac.pg.v``             physical netlist with supply pins, for LVS
-``p3p_ransac.scandef``          scan definition of the eight chains
-``spef/``                       parasitics at each corner
-``sdc/``                        the functional and the scan shift constraints
-==============================  ===================================================
+======================================  =================================================
+View                                    Contents
+======================================  =================================================
+``p3p_ransac.gds``                      layout with the standard cells as instances. The
+                                        SRAMs are abstracts without layout and must be
+                                        merged from the SRAM provider's GDS, where the
+                                        cell names are ``fakeram_256x64`` and
+                                        ``fakeram_256x128``.
+``p3p_ransac.lef``                      abstract with 252 signal pins, VDD and VSS on M9
+                                        and every layer from M1 to M9 blocked over the die
+``lib/p3p_ransac_{ss,tt,ff}.lib``       timing models, one corner each
+``p3p_ransac.v``                        logical netlist, without taps, fill and decap
+``p3p_ransac.pg.v``                     physical netlist with supply pins, for LVS
+``p3p_ransac.scandef``                  scan definition of the eight chains
+``p3p_ransac_scan.txt``                 each chain's ports, clock, length and flop order
+``p3p_ransac_regfile_report.txt``       register-file report: cell area, worst read,
+                                        write and hold paths, wire share, exceptions,
+                                        with the commit, database and parasitics
+``spef/p3p_ransac_{ss,tt,ff}.spef``     the sign-off extraction of each corner
+``sdc/p3p_ransac_{mode}_{corner}``      constraints of ``func`` and ``shift`` at each
+                                        corner, with no outside file
+======================================  =================================================
 
-The timing models were written from the functional SDC without its driving
-cell, so the SoC's own driver is not counted twice. The ASAP7 platform ships
-one set of extraction rules, so the three SPEF files hold the same
-extraction. The SDC copies source the sign-off command's helper for
-``at_mean_arrival``, so a tool that reads them needs that helper or the same
-procedure.
+The timing models were written one corner a session from the functional
+constraints without their driving cell, so the SoC's own driver is not
+counted twice. Their clock-to-output arcs and clock tree paths carry no OCV
+derate, while their setup and hold constraints do, so the SoC must apply its
+own 5% derate to the model's arcs once. The model's ``min_clock_tree_path``
+comes from the SRAM clock pins, which are clocked early on purpose, and its
+``max_clock_tree_path`` from the latest register. An SoC tree should balance
+to the register mean given under Clocks, not to the maximum. The views check
+compares every boundary arc of each model with the full timer on the routed
+netlist at the port registers, within 3 ps (worst difference 0.98 ps in
+r08).
 
-Placement and pins
-==================
+The ASAP7 platform ships one set of extraction rules, so the three SPEF files
+hold the same extraction. They are the sign-off run's own, so the views time
+the wires that were signed off.
 
-- Match stream on the west edge, pose stream and ``irq`` on the east edge,
-  clocks, resets and AHB on the north edge, test ports on the south edge.
-- Signal pins use M4 to M6; signals inside the macro use M1 to M7. M8 and M9
-  carry the macro's mesh, and the M9 straps are the supply pins (1.6 um wide,
-  20 um pitch, VDD and VSS in pairs).
-- The macro is designed for R0 placement only.
+Each port delay in ``p3p_ransac_<mode>_<corner>.sdc`` is the specification's
+port budget counted from the clock port. The macro's mean register clock
+arrival at that corner is added to every input delay and subtracted from every
+output delay, so a port register at the mean arrival sees exactly its budget.
+Use each file only at the corner in its name, with propagated clocks and the
+SPEF of the same layout, because the numbers change with every routed
+database. The views check times the macro from the kit's Liberty and these
+netlist, SPEF and SDC files alone and compares the worst slack of each clock
+and port interface with the sign-off run. The register groups agree within
+3 ps. The port groups differ by up to 26 ps at SS, because sign-off measures
+the budgets from the late (setup) or early (hold) arrival of the register
+nearest the mean, where the delivered files use the mean itself
+(``runs/r08_views_timing.txt``).
 
-Clocks and resets
-=================
+Placement
+=========
 
-- ``clk`` 850 MHz and ``hclk`` 400 MHz, asynchronous to each other. The
-  insertion delay of ``clk`` is about 257 ps at SS (run r05); the Liberty
-  views carry it.
-- Port budgets count from the mean clock arrival at the port registers:
-  530 ps on the match stream, 470 ps on the pose stream and ``irq``,
-  1,250 ps on AHB, in both directions. ``hresetn`` is timed as an AHB input.
-- Both clocks must run while a reset is asserted. ``rst_n`` must stay low for
-  at least 16 ``clk`` cycles and ``hresetn`` for at least 8 ``hclk`` cycles,
-  alone or together. ``hresetn`` is asserted and released synchronously to
-  ``hclk``; ``rst_n`` may change at any time.
+The macro is designed for R0 only. Its pin sides follow the data flow of the
+SoC, with the match stream on the west edge, the pose stream and ``irq`` on
+the east edge, clocks, resets and AHB on the north edge and the test ports on
+the south edge.
+
+The abstract blocks M1 to M9 over the whole die, so the SoC routes nothing
+across the macro on any of these layers, and on M9 it connects only to the
+supply pins. The Pad layer above is not blocked. The obstruction also covers
+the M9 supply pins, and a trial in the layout tool cut a top-level grid's
+straps at the macro edge, so the SoC needs a macro grid or straps above M9 to
+reach the pins. That connection has not been tried. The abstract also covers the
+die with the LVT implant layers (LVTN and LVTP), because every cell inside is
+LVT, so a neighbouring cell of another threshold voltage must keep the kit's
+implant spacing to the boundary.
+
+The macro needs no halo of its own. Its rows start 1.08 um (four rows) inside
+the die edge, so SoC cells may abut the boundary. Each signal pin sits on a
+layer that runs across its edge (M6 on the west, M4 on the east, M5 on the
+north and south), so the SoC router can enter every pin with a straight wire.
+We expect the SoC to keep these points:
+
+- The approach to each pin on its own layer stays free of SoC routing
+  blockages.
+- A gap narrower than 14 um between this macro and another macro is closed by
+  a placement blockage, because the kit's tap insertion gives rows under
+  14 um beside a macro no taps.
+- Rows that end at the macro get the SoC's own endcaps. The macro's rows carry
+  their own.
+
+Pins
+====
+
+The pin table below was generated from the routed DEF of run r08 by
+``make pin-table``, and ``make pin-table-check`` fails when it no longer
+matches the DEF. Pin capacitances and drive are in the timing models.
+
+.. include:: pins.rst
 
 Power
 =====
 
-The workload run gives 56.0 mW at TT (run r05), of which the SRAMs take the
-specification's 24 mW. The static drop inside the macro is 1.15% per rail,
-fed over every M9 pin along its length. The SoC grid above it must keep its
-own share within the rest of the 3% budget, since the drops add. Figures that
-rest on the SRAMs' typical-only view are estimates.
+VDD and VSS are brought out as nine M9 straps each, 1.6 um wide at a 20 um
+pitch, running north to south from y = 1.071 to 146.889 um. A VDD strap lies
+4 um east of each VSS strap (x positions in the supply table above). Inside
+the macro they feed an east-west M8 mesh of the same width and pitch, M5
+straps at a 2.7 um pitch and the M1 and M2 followpin rails.
+
+The specification allows a static drop of 3% per rail, and the drops of the
+macro and of the SoC grid add. The macro takes the following share:
+
+=====================================  =================  =====
+Figure                                 Value              Run
+=====================================  =================  =====
+power, workload activity, TT           55.8 mW            r08
+static drop inside the macro, VDD      1.10% (7.7 mV)     r08
+static drop inside the macro, VSS      1.09% (7.6 mV)     r08
+left for the SoC grid down to M9       1.90% (13.3 mV)    r08
+=====================================  =================  =====
+
+The SRAMs count at the specification's 24 mW (2.0 mW per 256x64 and 3.5 mW
+per 256x128 bank) and not from a model of their own, so these figures are
+estimates. The drop was computed with every M9 strap fed along its whole
+length, so the SoC must land on every strap with V9 arrays along its length.
+Sparser contacts add drop in the M9 straps, which then counts against the
+SoC's share.
+
+Clocks
+======
+
+``clk`` runs at 850 MHz (1.176 ns) and ``hclk`` at 400 MHz (2.5 ns). The two
+are asynchronous to each other. Insertion delays below are counted from the
+clock pin to the flop clock pins in the functional mode. The shift mode uses
+the same tree and gives the same figures.
+
+=====  ======  ========  ==============  ======  =================  =====
+Clock  Corner  Mean, ps  Range, ps       Skew    Port registers     Run
+=====  ======  ========  ==============  ======  =================  =====
+clk    SS      239.0     226.9 to 258.0  31.1    12.3 (limit 58.8)  r08
+clk    FF      145.1     130.7 to 160.4  29.8    10.9 (limit 58.8)  r08
+hclk   SS      54.3      53.6 to 55.3    1.7     1.0 (limit 125)    r08
+hclk   FF      32.2      31.7 to 33.2    1.6     1.0 (limit 125)    r08
+=====  ======  ========  ==============  ======  =================  =====
+
+Insertion is the mean of the early and late arrival of the rising edge at each
+register's clock pin, so it carries no OCV derate. Skew is the largest less the
+smallest insertion among the registers of a clock, and the last column gives the
+largest distance of a port register from the mean. The figures come from the
+clock-tree report (``runs/r08_clock_tree_report.txt``) and from the sign-off
+clock check.
+
+The nine SRAM clock pins are taken from the tree ahead of the registers on
+purpose (design specification, section Clocks, resets and test), so that the
+macros' 50 ps input hold is met at FF without delay cells. They lead the
+``clk`` register mean by 88.3 to 113.4 ps at SS and 45.2 to 65.4 ps at FF
+(r08), and are not counted as registers above. For the same reason ``clk``
+drives ten BUFx16f inputs, the root buffer of the tree and one driver for each
+SRAM, which the SS model gives as 31.6 fF.
+
+The port budgets count from the mean clock arrival at the registers. They are
+530 ps on the match stream, 470 ps on the pose stream and ``irq`` and 1,250 ps
+on AHB, in both directions. ``hresetn`` is timed as an AHB input. ``rst_n`` is
+bounded to one ``clk`` period without a hold check, because it reaches only the
+first flop of the reset synchronizer.
+
+=========================================  =================  ===
+Timing result                              Slack              Run
+=========================================  =================  ===
+setup, functional mode, SS, ``clk``        +66.9 ps           r08
+setup, scan shift mode, SS                 +937.5 ps          r08
+hold, worst of both modes and all corners  +8.9 ps            r08
+hold at FF, ``hclk`` registers             +12.2 ps           r08
+match stream, setup at SS / hold at FF     +128.2 / +22.8 ps  r08
+pose stream and ``irq``, setup / hold      +324.3 / +43.4 ps  r08
+AHB and ``hresetn``, setup / hold          +879.2 / +15.6 ps  r08
+=========================================  =================  ===
+
+Resets
+======
+
+Both clocks must run while either reset is asserted. The resets can be
+asserted alone or together, at any time, for at least these lengths:
+
+===========  ===========================  ====================================
+Reset        Minimum low time             Timing
+===========  ===========================  ====================================
+``rst_n``    16 ``clk`` cycles (18.8 ns)  asynchronous, both edges synchronized
+``hresetn``  8 ``hclk`` cycles (20 ns)    synchronous to ``hclk``
+===========  ===========================  ====================================
+
+The core enters and leaves reset two or three ``clk`` edges after ``rst_n``
+changes. At power-up we expect this sequence:
+
+#. Start ``clk`` and ``hclk`` with both resets low, and hold the resets for
+   their minimum lengths.
+#. Release the resets, in either order.
+#. Start the first AHB access at the eighth ``hclk`` edge after ``rst_n``
+   rises or later. An earlier access gets ERROR and changes nothing.
+#. Write the configuration and the stopping table, then set
+   CTRL.TABLE_LOADED.
+#. Send the first frame. ``match_tready`` rises only once the core has left
+   reset.
+
+A core reset alone returns the configuration to its reset values,
+TABLE_LOADED included, so the SoC must repeat the last two steps after it.
+A fabric reset alone leaves the core and the configuration as they are. The
+full effect of each reset is specified in the interface specification
+(section Resets).
 
 Test
 ====
 
-In scan shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
-100 MHz. Chains 0 to 6 shift on ``clk`` and chain 7 on ``hclk``; the scan
-definition gives their order and lengths. The library's scan flop has only an
-inverting output, so a bit is inverted once for each flop and each inverter
-on its chain's links. The scan shift simulation counts them from the netlist:
-after r05 every chain has an even count and does not invert end to end.
-``scan_en`` opens every clock gate through its test enable, and ``test_mode``
-bypasses the core reset synchronizer.
+The macro has two modes. In the functional mode ``scan_en`` and
+``test_mode`` must be held at 0. In scan shift mode both are 1 and both
+clocks run at 100 MHz. ``scan_en`` then opens every clock gate through its
+test enable, and ``test_mode`` bypasses the reset synchronizer, so ``rst_n``
+drives the core reset directly and is timed as a tester input on ``clk``.
+The tester gets 2,000 ps of the 10 ns shift period on each side of every scan
+port, counted from the mean clock arrival.
+
+Every flop but the two of the reset synchronizer is on one of eight chains,
+6,724 flops in all. No chain mixes clocks.
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+=====  ======  =====  ==================  =====
+Chain  Clock   Flops  Inverts end to end  Run
+=====  ======  =====  ==================  =====
+0      clk     946    no                  r08
+1      clk     946    no                  r08
+2      clk     946    no                  r08
+3      clk     947    yes                 r08
+4      clk     947    yes                 r08
+5      clk     946    no                  r08
+6      clk     946    no                  r08
+7      hclk    100    no                  r08
+=====  ======  =====  ==================  =====
+
+The library's scan flop has only an inverting output, so a bit is inverted
+once for each flop and each inverter on its chain's links. The scan shift
+simulation counts them from the netlist and shifts a pattern through every
+chain. Test patterns must take the inversion of chains 3 and 4 into account.
+The order of the flops is given in the scan definition and in the chain
+table ``p3p_ransac_scan.txt``, which also marks the flops that hold a
+shifted bit inverted.
+
+Known limits
+============
+
+- The SRAMs have a typical-only timing view. Their cell delays are derated
+  by 10% in both directions in every mode and corner, so every path through
+  an SRAM is an estimate.
+- The SRAMs have no layout. The GDS holds them as abstracts, and DRC and LVS
+  take them as their LEF pins.
+- DRC reads 60 of the die's 300 windows of 10 um, as the sign-off command
+  draws them (run r08). The rest of the die has not been checked, and markers
+  of the rules that stock blocks also break are not judged.
+- The kit has no antenna rules, so the antenna check did not apply, and the
+  abstract carries no antenna figures for the pins.
+- The timing models carry no OCV derate on their arcs, and their boundary
+  arcs were compared with the full timer at one input slew (10 ps) and one
+  load (5 fF). At 40 to 80 ps of input slew the model's setup on
+  ``match_tlast`` reads up to 1.9 ps optimistic.
+- The delivered constraints are checked in the functional mode at SS and FF
+  only. The shift mode and the TT corner are generated the same way and not
+  compared.
+- Only shift is constrained for test. Capture with ``test_mode`` high has no
+  constraints of its own, and no test patterns have been generated.

@@ -509,6 +509,7 @@ set lines {}
 if {$with_cells} {
   lappend lines \
     "Register file report" \
+    "source                [expr {[info exists env(REGFILE_SOURCE)] ? $env(REGFILE_SOURCE) : "not named"}]" \
     "database              $database" \
     "" \
     "CELLS" \
