@@ -4,10 +4,10 @@ p3p_ransac release 1.0
 
 Release 1.0 hands ``p3p_ransac`` to chip integration as a signed-off hard macro
 of 191.65 x 147.96 um in ASAP7, for a core clock of 850 MHz and a fabric clock of
-400 MHz. It is the layout of runs r08 and r09, built by ``make signoff`` from a
-clean checkout. The release run of the sign-off command
-(``signoff run signoff/p3p_ransac.toml --release``) is recorded in ``runs/``
-with the commit it ran on, and nothing stands in ``signoff/pending`` or
+400 MHz. The release is commit ``03a3c3d``. Its release run r10 built it with
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, and the
+sign-off command gave SIGNOFF PASS with the release bars and the record
+compared (``runs/r10_release.rst``). Nothing stands in ``signoff/pending`` or
 ``tb/pending``.
 
 Delivered views
@@ -32,8 +32,8 @@ every boundary arc of the models with the full timer.
 Figures
 =======
 
-All figures are from run r08 (commit ``b139bf1``). Run r09 repeated them with
-the record compared.
+All figures are from run r08 (commit ``b139bf1``). Runs r09 and r10 repeated
+them with the record compared.
 
 ==========================================  ================================
 Figure                                      Result

@@ -8,3 +8,4 @@ r06,bf6f4bf,signoff (whole),67.6,0,,8.1 (FF),10 (global route against 25% derate
 r07,920f7ab,signoff (whole; --release),66.9,0,879.2,8.9 (FF),162 (global route against 25% derated capacity; detailed route clean),0,6790.5,47672,register file kept as a level in synthesis; SIGNOFF FAIL on record only (wire length and excepted endpoints moved); IR 1.10%; power 55.8 mW
 r08,b139bf1,signoff (whole; --record),66.9,0,879.2,8.9 (FF),162 (global route against 25% derated capacity; detailed route clean),0,6790.5,47672,SIGNOFF PASS from a clean clone with the record renewed; own checks and views checks pass; figures equal to r07
 r09,86347ab,signoff (whole; record compared),66.9,0,879.2,8.9 (FF),162 (global route against 25% derated capacity; detailed route clean),0,6790.5,47672,SIGNOFF PASS from a clean clone with the record compared (19 of 19); own checks and views checks pass; figures equal to r08
+r10,03a3c3d,signoff (whole; --release),66.9,0,879.2,8.9 (FF),162 (global route against 25% derated capacity; detailed route clean),0,6790.5,47672,release 1.0: SIGNOFF PASS with --release and the record compared from a clean clone; own checks and views checks pass; figures equal to r08

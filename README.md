@@ -18,14 +18,18 @@ in the north-east.*
 
 ## Status
 
-**Release 1.0.** Run r08 gave **SIGNOFF PASS** on the routed macro: `make signoff` from
-a fresh clone of commit `b139bf1`, the whole sign-off command in modes `func` and
-`shift` at SS, TT and FF, followed by the project's own checks and the checks of the
-hand-off views, which all passed ([runs/r08_record.rst](runs/r08_record.rst), excerpt
-in [runs/r08_signoff_excerpt.txt](runs/r08_signoff_excerpt.txt)). It renewed the
-record in [runs/signoff.csv](runs/signoff.csv). Nothing stands in `signoff/pending` or
-`tb/pending`. The release note is [doc/release.rst](doc/release.rst), and the hand-off
-views are described in the [integration notes](doc/integration.rst).
+**Release 1.0** is commit `03a3c3d`. Its release run r10 gave **SIGNOFF PASS**:
+`make signoff SIGNOFF_FLAGS=--release` from a fresh clone, which runs the flow to GDS,
+the whole sign-off command with the release bars in modes `func` and `shift` at SS, TT
+and FF with the record compared, the project's own checks and the hand-off views with
+their checks, all of which passed ([runs/r10_release.rst](runs/r10_release.rst),
+excerpt in [runs/r10_release_excerpt.txt](runs/r10_release_excerpt.txt)). Run r08
+(commit `b139bf1`) renewed the record in [runs/signoff.csv](runs/signoff.csv), and r09
+(commit `86347ab`) and r10 repeated every recorded figure. Nothing stands in
+`signoff/pending` or `tb/pending`. The release note is
+[doc/release.rst](doc/release.rst), and the hand-off views are described in the
+[integration notes](doc/integration.rst). Commits after `03a3c3d` change only run
+records and documents.
 
 **RTL freeze** was declared at run r04 (commit `1e31910`): die 191.65 x 147.96 um,
 core 189.486 x 145.8 um (1.30:1) at 56.0% starting utilization. The outline is fixed
@@ -46,7 +50,8 @@ Open, and not covered by the verdict:
 
 ## Targets against measured results
 
-All figures are from run r08 (commit `b139bf1`) unless noted. Port slacks are the
+All figures are from run r08 (commit `b139bf1`), repeated exactly by r09 and by the
+release run r10 (commit `03a3c3d`). Port slacks are the
 worst of each interface in the sign-off timing, setup at SS and hold at FF.
 
 | Target (specification) | Limit | Measured |
