@@ -276,6 +276,11 @@ Known limits
   arcs were compared with the full timer at one input slew (10 ps) and one
   load (5 fF). At 40 to 80 ps of input slew the model's setup on
   ``match_tlast`` reads up to 1.9 ps optimistic.
+- The models' clock tree paths agree with the full timer under the models'
+  own conditions, without a driving cell on the clock port. The clock-tree
+  figures under Clocks are timed with the sign-off constraints, whose
+  driving cell makes the latest register 9 ps later at SS (258.0 against
+  249.0 ps). An SoC tree should be balanced on its own timing of the model.
 - The delivered constraints are checked in the functional mode at SS and FF
   only. The shift mode and the TT corner are generated the same way and not
   compared.
