@@ -48,7 +48,10 @@ derate, while their setup and hold constraints do, so the SoC must apply its
 own 5% derate to the model's arcs once. The model's ``min_clock_tree_path``
 comes from the SRAM clock pins, which are clocked early on purpose, and its
 ``max_clock_tree_path`` from the latest register. An SoC tree should balance
-to the register mean given under Clocks, not to the maximum. The views check
+to the register mean, not to the maximum. Under the models' own conditions
+(no driving cell on the clock port) that mean is 228.5 ps at SS and 146.3 ps
+at FF (r10), against 239.0 and 145.1 ps under Clocks, which are timed with
+the sign-off constraints and their driving cell. The views check
 compares every boundary arc of each model with the full timer on the routed
 netlist at the port registers, within 3 ps (worst difference 0.98 ps in
 r08).
@@ -280,7 +283,7 @@ Known limits
   own conditions, without a driving cell on the clock port. The clock-tree
   figures under Clocks are timed with the sign-off constraints, whose
   driving cell makes the latest register 9 ps later at SS (258.0 against
-  249.0 ps). An SoC tree should be balanced on its own timing of the model.
+  249.0 ps).
 - The delivered constraints are checked in the functional mode at SS and FF
   only. The shift mode and the TT corner are generated the same way and not
   compared.
