@@ -49,9 +49,9 @@ own 5% derate to the model's arcs once. The model's ``min_clock_tree_path``
 comes from the SRAM clock pins, which are clocked early on purpose, and its
 ``max_clock_tree_path`` from the latest register. An SoC tree should balance
 to the register mean, not to the maximum. Under the models' own conditions
-(no driving cell on the clock port) that mean is 228.5 ps at SS and 146.3 ps
-at FF (r10), against 239.0 and 145.1 ps under Clocks, which are timed with
-the sign-off constraints and their driving cell. The views check
+(no driving cell on the clock port, 80 ps clock slew, late derate applied)
+the latest register arrives 20.5 ps after the register mean at SS and
+15.8 ps after it at FF (r10). The views check
 compares every boundary arc of each model with the full timer on the routed
 netlist at the port registers, within 3 ps (worst difference 0.98 ps in
 r08).
@@ -279,11 +279,11 @@ Known limits
   arcs were compared with the full timer at one input slew (10 ps) and one
   load (5 fF). At 40 to 80 ps of input slew the model's setup on
   ``match_tlast`` reads up to 1.9 ps optimistic.
-- The models' clock tree paths agree with the full timer under the models'
-  own conditions, without a driving cell on the clock port. The clock-tree
-  figures under Clocks are timed with the sign-off constraints, whose
-  driving cell makes the latest register 9 ps later at SS (258.0 against
-  249.0 ps).
+- The models' clock tree paths, with the constraints' derates applied, are
+  held to the full timer under the models' own conditions (no driving cell
+  on the clock port, 80 ps clock slew). They are not compared number for
+  number with the clock-tree figures under Clocks, which carry no derate and
+  are timed with the sign-off constraints and their driving cell.
 - The delivered constraints are checked in the functional mode at SS and FF
   only. The shift mode and the TT corner are generated the same way and not
   compared.

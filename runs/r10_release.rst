@@ -54,10 +54,10 @@ Not checked
 - Seven mutants survive, as in r05 to r09.
 - The delivered constraints were compared in func at SS and FF only, and the
   models' arcs at one input slew and one load.
-- The models' clock tree paths are checked against the full timer under the
-  models' own conditions (no driving cell on the clock port, 80 ps clock
-  slew). They are not held to the clock-tree report, which times the
-  sign-off constraints with the port's driving cell and takes the midpoint
-  of early and late arrival. The two differ: the latest register is at
-  249.0 ps in the SS model against 258.0 ps in the report, and at 162.1 ps
-  against 160.4 ps at FF.
+- The models' clock tree paths, with the constraints' 5% derates applied,
+  are checked against the full timer under the models' own conditions (no
+  driving cell on the clock port, 80 ps clock slew): the latest register at
+  249.0 ps at SS and 162.1 ps at FF, late and derated. They are not held to
+  the clock-tree report, which gives the midpoint of early and late arrival
+  under the sign-off constraints with the port's driving cell (258.0 and
+  160.4 ps for the latest register).
