@@ -161,7 +161,10 @@ hclk   FF      32.2      31.7 to 33.2    1.6     1.0 (limit 125)    r08
 =====  ======  ========  ==============  ======  =================  =====
 
 Insertion is the mean of the early and late arrival of the rising edge at each
-register's clock pin, so it carries no OCV derate. Skew is the largest less the
+register's clock pin. It is timed with the sign-off constraints, which put a
+BUFx4 driving cell on every input port, so the delay of that cell into the
+macro's clock pin load is part of these figures. The timing models leave the
+driver to the SoC and give the tree from the clock pin. Skew is the largest less the
 smallest insertion among the registers of a clock, and the last column gives the
 largest distance of a port register from the mean. The figures come from the
 clock-tree report (``runs/r08_clock_tree_report.txt``) and from the sign-off
