@@ -57,7 +57,9 @@ port-clock-report: $(FLOW_DIR)/final.odb scripts/port_clock_report.tcl
 	done
 
 # Insertion delay and skew of the registers by clock, with the SRAM clock pins apart, on
-# the sign-off extraction. CLOCK_TREE_PARASITICS may name another run's parasitics.
+# the sign-off extraction. clk is also timed without the constraints' driving cell, so
+# constraints that set none on clk fail the report. CLOCK_TREE_PARASITICS may name
+# another run's parasitics.
 # Other constraints go in CLOCK_TREE_SDC, never FLOW_SDC, which would rebuild the flow
 # under the database that the parasitics were extracted from.
 CLOCK_TREE_DB ?= $(FLOW_DIR)/final.odb

@@ -10,7 +10,9 @@ are specified in the interface specification.
 
 Each figure below names the run that produced it. Run r08 is the whole
 sign-off of commit ``b139bf1`` from a fresh clone, with the project's own
-checks and the views checks (``runs/r08_record.rst``).
+checks and the views checks (``runs/r08_record.rst``). Run r11 is a whole
+sign-off of commit ``e5f383c`` with the record compared, which gave SIGNOFF
+PASS.
 
 Views
 =====
@@ -127,21 +129,74 @@ straps at a 2.7 um pitch and the M1 and M2 followpin rails.
 The specification allows a static drop of 3% per rail, and the drops of the
 macro and of the SoC grid add. The macro takes the following share:
 
-=====================================  =================  =====
+=====================================  =================  ========
 Figure                                 Value              Run
-=====================================  =================  =====
-power, workload activity, TT           55.8 mW            r08
-static drop inside the macro, VDD      1.10% (7.7 mV)     r08
-static drop inside the macro, VSS      1.09% (7.6 mV)     r08
-left for the SoC grid down to M9       1.90% (13.3 mV)    r08
-=====================================  =================  =====
+=====================================  =================  ========
+power, workload activity, TT           55.8 mW            r08, r11
+static drop inside the macro, VDD      1.10% (7.7 mV)     r08, r11
+static drop inside the macro, VSS      1.09% (7.6 mV)     r08, r11
+left for the SoC grid down to M9       1.90% (13.3 mV)    r08, r11
+=====================================  =================  ========
 
-The SRAMs count at the specification's 24 mW (2.0 mW per 256x64 and 3.5 mW
-per 256x128 bank) and not from a model of their own, so these figures are
-estimates. The drop was computed with every M9 strap fed along its whole
-length, so the SoC must land on every strap with V9 arrays along its length.
-Sparser contacts add drop in the M9 straps, which then counts against the
-SoC's share.
+The drop was computed with every M9 strap fed along its whole length, so the
+SoC must land on every strap with V9 arrays along its length. Sparser contacts
+add drop in the M9 straps, which then counts against the SoC's share.
+
+SRAM power
+----------
+
+The sign-off power check takes the power of each SRAM from its Liberty view
+under the workload activity and then adds the specification's figure for that
+SRAM to it (2.0 mW per 256x64 and 3.5 mW per 256x128 bank, 24.0 mW for the
+nine). The 55.8 mW above therefore holds both. Neither part comes from a model
+of the real memories, so the SRAM share, the total and the drop are estimates.
+
+Run r11 (commit ``e5f383c``) splits the power at TT as follows. The clock,
+sequential and combinational groups cover the standard cells, and the SRAM
+figure is reported as one macro group.
+
+======================================  =========  ==============================
+Part                                    Power, mW  Source
+======================================  =========  ==============================
+standard cells, clock network           1.79       sign-off report
+standard cells, sequential              4.39       sign-off report
+standard cells, combinational           3.87       sign-off report
+standard cells                          10.04      sum of the three
+SRAMs, Liberty power of the nine        21.78      instance table of the run
+SRAMs, specification's figures          24.00      5 x 2.0 + 4 x 3.5
+SRAMs as counted                        45.78      sign-off report (macro group)
+total                                   55.83      sign-off report
+======================================  =========  ==============================
+
+The internal, switching and leakage figures of the report cover the Liberty
+power of every cell, SRAMs included, and leave out the specification's
+figures. We split them with the instance table of the same run:
+
+=========  ==============  ==============  ===============
+Kind       Standard cells  SRAMs, Liberty  Report, all
+=========  ==============  ==============  ===============
+internal   5.92            20.59           26.51
+switching  4.06            0.03            4.09
+leakage    0.06            1.16            1.22
+total      10.04           21.78           31.83
+=========  ==============  ==============  ===============
+
+Each SRAM draws 2.42 to 2.43 mW from its Liberty view, 0.13 mW of it leakage.
+On the specification's SRAM figures alone, with the Liberty power of the SRAMs
+taken out, the block draws 34.0 mW (55.825 less 21.781 mW, or 10.04 mW of
+standard cells and 24.00 mW of SRAMs). This is our figure, derived from the
+run's files, and the sign-off command does not report it.
+
+The IR check hangs the same sum on each SRAM instance, its Liberty power plus
+the specification's figure. Its script gives 4.42 to 4.43 mW to every 256x64
+bank and 5.92 to 5.93 mW to every 256x128 bank, 45.78 mW for the nine and
+55.83 mW over all instances. The IR log shows only the total
+(``Total power : 5.58e-02 W`` on each net), and no file of the run gives the
+two parts of an SRAM's power as numbers, so the split above is ours. The worst
+drop of both rails lies at an SRAM, so the drop counts both parts as well:
+
+- VDD at ``u_corr_store.g_bank[0].u_bearing_bank.u_macro``
+- VSS at ``u_hyp_store.u_hyp_ram.u_macro``
 
 Clocks
 ======
@@ -161,14 +216,27 @@ hclk   FF      32.2      31.7 to 33.2    1.6     1.0 (limit 125)    r08
 =====  ======  ========  ==============  ======  =================  =====
 
 Insertion is the mean of the early and late arrival of the rising edge at each
-register's clock pin. It is timed with the sign-off constraints, which put a
-BUFx4 driving cell on every input port, so the delay of that cell into the
-macro's clock pin load is part of these figures. The timing models leave the
-driver to the SoC and give the tree from the clock pin. Skew is the largest less the
-smallest insertion among the registers of a clock, and the last column gives the
-largest distance of a port register from the mean. The figures come from the
-clock-tree report (``runs/r08_clock_tree_report.txt``) and from the sign-off
-clock check.
+register's clock pin. The table above is timed with the sign-off constraints,
+which put a BUFx4 driving cell on every input port, so the delay of that cell
+into the macro's clock pin load is part of these figures. Skew is the largest
+less the smallest insertion among the registers of a clock, and the last column
+gives the largest distance of a port register from the mean. The figures come
+from the clock-tree report (``runs/r08_clock_tree_report.txt``) and from the
+sign-off clock check. Run r11 gives the same figures.
+
+The timing models leave the driver to the SoC and give the tree from the clock
+pin. The clock-tree report also times ``clk`` in that way, without the driving
+cell, from an ideal edge (zero slew) at the clock pin:
+
+=====  ======  ========  ==============  ======  ==================  =====
+Clock  Corner  Mean, ps  Range, ps       Skew    Driving cell, mean  Run
+=====  ======  ========  ==============  ======  ==================  =====
+clk    SS      197.5     185.3 to 216.4  31.1    41.5                r11
+clk    FF      128.8     114.3 to 144.2  29.9    16.3                r11
+=====  ======  ========  ==============  ======  ==================  =====
+
+The last column gives what the constraints' driving cell adds to the register
+mean. The SoC's own driver and clock slew come on top of these figures.
 
 The nine SRAM clock pins are taken from the tree ahead of the registers on
 purpose (design specification, section Clocks, resets and test), so that the
@@ -286,7 +354,8 @@ Known limits
   held to the full timer under the models' own conditions (no driving cell
   on the clock port, 80 ps clock slew). They are not compared number for
   number with the clock-tree figures under Clocks, which carry no derate and
-  are timed with the sign-off constraints and their driving cell.
+  are timed either with the constraints' driving cell or from an ideal edge
+  at the clock pin.
 - The delivered constraints are checked in the functional mode at SS and FF
   only. The shift mode and the TT corner are generated the same way and not
   compared.

@@ -20,7 +20,32 @@ if {$spef eq "" || ![file readable $spef]} { fail "cannot read parasitics '$spef
 # DESIGN AND CLOCKS
 read_db $database
 set ::clock_tree_built 1
-read_sdc $env(FLOW_SDC)
+
+# The timer cannot remove a driving cell once it is set, so the constraints are read
+# without their set_driving_cell lines first, and those lines are read after clk has
+# been timed from a bare clock pin. The data ports' drivers do not reach the clock tree.
+set source_file [open $env(FLOW_SDC)]
+set kept {}
+set driver_lines {}
+foreach line [split [read $source_file] \n] {
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    lappend driver_lines $line
+  } else {
+    lappend kept $line
+  }
+}
+close $source_file
+set stem [file rootname $report_file]
+set bare_sdc ${stem}_without_driver.sdc
+set driver_sdc ${stem}_driver.sdc
+set out [open $bare_sdc w]
+puts $out [join $kept \n]
+close $out
+set out [open $driver_sdc w]
+puts $out [join $driver_lines \n]
+close $out
+
+read_sdc $bare_sdc
 set_propagated_clock [all_clocks]
 foreach clock {clk hclk} {
   set object [get_clocks -quiet $clock]
@@ -77,9 +102,7 @@ foreach inst [$block getInsts] {
 }
 
 # INSERTION DELAY
-set expected_srams 9                 ;# four bearing banks, four point banks, hypothesis store
-set rows {}
-foreach clock {clk hclk} {
+proc register_insertion {clock tree_registers} {
   if {[catch {clock_sink_arrivals $clock middle} sinks]} { fail $sinks }
   lassign $sinks registers srams
   set values [dict values $registers]
@@ -91,12 +114,38 @@ foreach clock {clk hclk} {
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [llength $values] $low $mean $high $srams]
+}
+
+lassign [register_insertion clk $tree_registers] - bare_low bare_mean bare_high
+read_sdc $driver_sdc
+
+set expected_srams 9                 ;# four bearing banks, four point banks, hypothesis store
+set rows {}
+foreach clock {clk hclk} {
+  lassign [register_insertion $clock $tree_registers] count low mean high srams
   dict set means $clock $mean
+  dict set extremes $clock [list $low $mean $high]
   dict set sram_arrivals $clock $srams
   set gate_count [expr {[dict exists $gates $clock] ? [dict get $gates $clock] : 0}]
   set gated_count [expr {[dict exists $gated_registers $clock] ? [dict get $gated_registers $clock] : 0}]
   lappend rows [format "%-6s %9d %12d %6d %7.1f %7.1f %7.1f %7.1f" \
-    $clock [llength $values] $gated_count $gate_count $low $mean $high [expr {$high - $low}]]
+    $clock $count $gated_count $gate_count $low $mean $high [expr {$high - $low}]]
+}
+
+# CLK PORT DRIVER
+# A driver that adds less than the report's 0.1 ps leaves the two clk rows alike, so
+# constraints without a driving cell on clk fail here.
+set driver_delay [expr {[dict get $means clk] - $bare_mean}]
+if {$driver_delay < 0.05} {
+  fail [format "the driving cell lines of %s (%d) add %.2f ps to the clk register mean, so clk has no port driver to take out" \
+    $env(FLOW_SDC) [llength $driver_lines] $driver_delay]
+}
+set driver_rows {}
+foreach {label figures} [list "with the constraints' driving cell" [dict get $extremes clk] \
+                             "without it, from the bare clock pin" [list $bare_low $bare_mean $bare_high]] {
+  lassign $figures low mean high
+  lappend driver_rows [format "%-36s %7.1f %7.1f %7.1f %7.1f" $label $low $mean $high [expr {$high - $low}]]
 }
 
 # SRAM CLOCK PINS
@@ -126,9 +175,14 @@ set lines [list \
   "insertion     rising edge at the clock pin, mean of the early and late arrival (no OCV derate)" \
   "skew          largest less smallest insertion among the registers of the clock" \
   "lead          clk register mean less the arrival at the SRAM clock pin" \
+  "driver        all figures include the constraints' driving cell on the clock port, but the clk row marked without it" \
   "" \
   "clock  registers behind gates  gates  min ps mean ps  max ps skew ps" \
   {*}$rows \
+  "" \
+  [format "%-36s  min ps mean ps  max ps skew ps" "clk registers by port driver"] \
+  {*}$driver_rows \
+  [format "driving cell in the clk register mean: %.1f ps" $driver_delay] \
   "" \
   [format "%-50s %7s %7s" "SRAM clock pin on clk" "arrival" "lead"] \
   {*}$sram_rows \

@@ -173,6 +173,16 @@ else
     expect_failure clock_tree_ideal "FAIL: clock hclk is ideal" clock-tree-report \
       "${clock_tree[@]}" CLOCK_TREE_SDC="$build/virtual_hclk.sdc" CLOCK_TREE_PARASITICS="$build/data_net_only"
   fi
+
+  # A driving cell on the match stream alone leaves clk with no port driver to take out.
+  sed 's/^\(set_driving_cell .*\) \[all_inputs\]$/\1 [get_ports match_*]/' constraints/func.sdc > "$build/match_driver.sdc"
+  if cmp -s constraints/func.sdc "$build/match_driver.sdc"; then
+    echo "CHECK TEST FAIL driving cell edit did not apply to constraints/func.sdc"
+    failures+=("clock_tree_driver_edit")
+  else
+    expect_failure clock_tree_no_driver "FAIL: the driving cell lines of .* \(1\) add 0.00 ps to the clk register mean" \
+      clock-tree-report "${clock_tree[@]}" CLOCK_TREE_SDC="$build/match_driver.sdc" CLOCK_TREE_PARASITICS="$signoff/parasitics"
+  fi
 fi
 
 # PIN TABLE

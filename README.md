@@ -70,7 +70,7 @@ worst of each interface in the sign-off timing, setup at SS and hold at FF.
 | Outline, fixed at RTL freeze | goal 28,300 to 28,400 um2 die | die 191.65 x 147.96 um, 28,356 um2 (goal met); core 189.486 x 145.8 um, 27,627 um2, 1.30:1, 56.0% at freeze |
 | Signal layers M1 to M7, M8 and M9 for power | | met (sign-off routing check) |
 | Scoring throughput, three lanes | 5.0 cycles per point and pose | 5.000 (`bench_score_cycles_per_point`, workload run) |
-| Static IR drop per rail, SRAMs at 2.0 and 3.5 mW | 3% | 1.10% (7.7 mV) at 55.8 mW, workload activity |
+| Static IR drop per rail, SRAMs at 2.0 and 3.5 mW | 3% | 1.10% (7.7 mV) at 55.8 mW, workload activity, each SRAM counted at its Liberty power plus that figure ([integration notes](doc/integration.rst), section Power) |
 | SLVT share of cells | at most 35% | 0% |
 | Full scan and clock gating | | 8 chains, 6,724 scan flops, 41 clock gates; scan shift simulation passes |
 | Register file: every path meets timing, no exception | | 3,088 ends timed at SS and FF, all in group `clk`, none under an exception; worst read +164.1 ps |
