@@ -10,6 +10,9 @@ fabric clock ``hclk``, and the two clocks are asynchronous. The job algorithm
 and its arithmetic, which fix every bit of the result, are specified in the
 design specification (sections Job algorithm and Arithmetic).
 
+This text describes release 1.1. Release 1.0 lacks the FRAME_SIZE register, so
+0x034 gets ERROR there.
+
 Ports
 =====
 
@@ -126,8 +129,18 @@ Error  Meaning                                          Stop   Meaning
 =====  ===============================================  =====  ========================================
 
 ``irq`` is set in the cycle after the handshake of beat 6 and stays set until
-a 1 is written to IRQ bit 0. By the time ``irq`` is set, ITER_COUNT and
-BEST_INLIERS hold the packet's counts.
+a 1 is written to IRQ bit 0. By the time ``irq`` is set, ITER_COUNT,
+BEST_INLIERS and FRAME_SIZE hold the packet's counts.
+
+FRAME_SIZE gives N of the frame that gave the packet, because N can differ
+from what the matcher sent. For a malformed frame N counts the complete
+correspondences taken before the frame ended: those ahead of the beat with
+``match_tuser`` (TUSER_IN_FRAME) or ahead of the correspondence with the
+misplaced ``tlast`` (BAD_TLAST), and 1,024 for TOO_MANY. Correspondences past
+the 1,024th are never counted, whatever error code the frame gets. A frame of
+one beat with both ``tuser`` and ``tlast`` set has N = 0. FRAME_SIZE changes
+only at the end of a packet, so from a frame-ending handshake until that
+frame's packet is done it still reads the previous packet's N.
 
 Register map
 ============
@@ -213,6 +226,11 @@ Writes to read-only registers are ignored and end OKAY.
      - RO
      - 0
      - inliers of the last packet
+   * - 0x034
+     - FRAME_SIZE
+     - RO
+     - 0
+     - [10:0] N of the last packet's frame, 0 to 1,024
    * - 0x800 to 0xFFF
      - hypothesis RAM
      - RW
@@ -229,7 +247,7 @@ next frame. CTRL.HOLD and IRQ act at once.
 
 Only word transfers (``hsize`` = 2) at word-aligned addresses are served.
 Byte and halfword transfers, misaligned word addresses and the unmapped range
-0x034 to 0x7FC get an ERROR response and change nothing. ERROR takes two
+0x038 to 0x7FC get an ERROR response and change nothing. ERROR takes two
 cycles: ``hreadyout`` low with ``hresp`` high, then ``hreadyout`` high with
 ``hresp`` high. IDLE and BUSY transfers, and cycles without ``ahb_hsel``, end
 OKAY with no wait state. A burst is served as a sequence of single transfers,
@@ -333,7 +351,7 @@ time, for at least these lengths:
      - ``pose_tvalid`` low in reset, which can cut a packet. The next packet
        starts with ``pose_tuser`` as always.
      - unaffected
-   * - ``irq``, ITER_COUNT, BEST_INLIERS
+   * - ``irq``, ITER_COUNT, BEST_INLIERS, FRAME_SIZE
      - cleared
      - kept
    * - SRAM contents
