@@ -4,6 +4,8 @@ SYNTH_LIBS = $(CELL_LIBS) $(MACRO_LIBS)
 export SYNTH_LIBS
 SYNTH_RUN = SYNTH_OUT=$(FLOW_DIR)/synth SYNTH_SDC=$(FLOW_SDC) SYNTH_RTL="$(RTL_FILES)" \
             taskset -c $(FLOW_CPUS) gatesyn tools/synth.tcl
+ECO_SYNTH_RUN = SYNTH_OUT=$(ECO_DIR)/synth SYNTH_SDC=$(FLOW_SDC) SYNTH_RTL="$(ECO_RTL_FILES)" \
+                taskset -c $(FLOW_CPUS) gatesyn tools/synth.tcl
 COUNT_RUN = gatesyn counts $(addprefix --lib ,$(SYNTH_LIBS)) --top p3p_ransac $(FLOW_NETLIST)
 PNR_RUN = taskset -c $(FLOW_CPUS) laypnr -exit
 
