@@ -7,6 +7,7 @@ REGFILE_REPORT ?= build/checks/regfile_report.txt
 include flow.mk
 include back.mk
 include views.mk
+include eco.mk
 include tools/xcheck.mk
 include tools/scan.mk
 
@@ -87,7 +88,8 @@ $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.odb ;
 early: $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/place.def --out build/signoff/early
 
-CHECK_STEPS = model-test gen-test ucode-check unit-test bench-check place equiv early check-floorplan xcheck scan-shift
+CHECK_STEPS = model-test gen-test ucode-check unit-test bench-check eco-model-test eco-bench-check place equiv early \
+              check-floorplan xcheck scan-shift
 
 check: $(CHECK_STEPS)
 
@@ -96,7 +98,7 @@ check-steps:
 
 # WHOLE SIGN-OFF
 # From a clean checkout: the flow to GDS, the sign-off command, then the project's own
-# checks of what the command does not measure.
+# checks of what the command does not measure, for release 1.0 and then for the ECO.
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS) --out build/signoff/p3p_ransac
 	$(MAKE) xcheck scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
@@ -104,3 +106,4 @@ signoff: gds
 	$(MAKE) clock-tree-report CLOCK_TREE_PARASITICS=build/signoff/p3p_ransac/parasitics
 	$(MAKE) port-clock-report slvt-share pin-table-check
 	$(MAKE) views
+	$(MAKE) eco-signoff
