@@ -98,7 +98,7 @@ ECO_CHECKS = $(ECO_DIR)/checks
 # The 1.0 targets serve the ECO with its own files. Its results are taken as they are
 # (make -o), so that no 1.0 rule rebuilds them in the ECO's folder.
 ECO_RESULTS = final.odb final.def final.v final.gds p3p_ransac.scandef synth/p3p_ransac.v route.odb patch.odb
-ECO_AS_FLOW = FLOW_DIR=$(ECO_DIR) BACK_DIR=$(ECO_CHECKS) $(addprefix -o $(ECO_DIR)/,$(ECO_RESULTS))
+ECO_AS_FLOW = FLOW_DIR=$(ECO_DIR) LIB_DIR=$(LIB_DIR) BACK_DIR=$(ECO_CHECKS) $(addprefix -o $(ECO_DIR)/,$(ECO_RESULTS))
 
 .PHONY: eco-signoff eco-checks eco-views eco-bench-check
 
@@ -122,3 +122,13 @@ eco-checks: $(ECO_DIR)/final.odb
 
 eco-views: $(ECO_DIR)/final.odb
 	$(MAKE) views $(ECO_AS_FLOW) VIEWS_SIGNOFF=$(ECO_SIGNOFF_DIR) REGFILE_REPORT=$(ECO_CHECKS)/regfile_report.txt
+
+# PICTURE
+# The selection commands work only with the viewer loaded, so this runs with -gui on
+# an offscreen display.
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/eco_cells.png
+
+$(ECO_DIR)/eco_cells.png: $(call sums,$(ECO_DIR)/final.odb flow/eco_picture.tcl)
+	ECO_DIR=$(ECO_DIR) QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/eco_picture.tcl > $(ECO_DIR)/picture.log 2>&1
+	test -s $@
