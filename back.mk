@@ -13,7 +13,7 @@ export BACK_DIR BACK_CORNERS SHIFT_SDC CORNER_LIBS_SS CORNER_LIBS_TT CORNER_LIBS
 BACK_SCRIPTS = flow/settings.tcl flow/back_settings.tcl flow/corners.tcl
 BACK_LIBS = $(CORNER_LIBS_FF) $(CORNER_LIBS_TT)
 
-.PHONY: cts route final gds final-picture port-clock-report clock-tree-report slvt-share
+.PHONY: cts route final gds final-picture port-clock-report clock-tree-report worst-paths slvt-share
 
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
@@ -81,6 +81,28 @@ clock-tree-report: $(CLOCK_TREE_DB) scripts/clock_tree_report.tcl scripts/clock_
 	  cat $$part.txt >> $(CLOCK_TREE_REPORT); \
 	done
 	@cat $(CLOCK_TREE_REPORT)
+
+# Five worst setup paths at SS and hold paths at FF of the functional mode, each on its
+# own endpoint, with logic depth and wire share, on the sign-off extraction.
+# WORST_PATHS_DB and WORST_PATHS_PARASITICS may name another run's database and parasitics.
+WORST_PATHS_DB ?= $(FLOW_DIR)/final.odb
+WORST_PATHS_PARASITICS ?= build/signoff/p3p_ransac/parasitics
+WORST_PATHS_REPORT ?= build/checks/worst_paths.txt
+WORST_PATHS_PART = $(basename $(WORST_PATHS_REPORT))
+
+worst-paths: $(WORST_PATHS_DB) $(CORNER_LIBS_SS) $(CORNER_LIBS_FF) scripts/worst_paths.tcl
+	@mkdir -p $(dir $(WORST_PATHS_REPORT))
+	@rm -f $(WORST_PATHS_REPORT)
+	@for run in SS:setup FF:hold; do \
+	  corner=$${run%%:*}; check=$${run#*:}; part=$(WORST_PATHS_PART)_$$corner; \
+	  BACK_CORNERS=$$(echo $$corner | tr A-Z a-z) WORST_PATHS_CHECK=$$check WORST_PATHS_DB=$(WORST_PATHS_DB) \
+	  WORST_PATHS_SPEF=$(WORST_PATHS_PARASITICS)/$$corner.spef WORST_PATHS_REPORT=$$part.txt \
+	    $(PNR_RUN) scripts/worst_paths.tcl > $$part.log 2>&1 || { \
+	    grep -h '^FAIL' $$part.log || { echo "FAIL: worst paths stopped at $$corner"; tail -5 $$part.log; }; \
+	    exit 1; }; \
+	  cat $$part.txt >> $(WORST_PATHS_REPORT); \
+	done
+	@cat $(WORST_PATHS_REPORT)
 
 slvt-share: $(FLOW_DIR)/final.odb scripts/slvt_share.py
 	python3 scripts/slvt_share.py $(FLOW_DIR)/final.def

@@ -119,9 +119,15 @@ eco-checks: $(ECO_DIR)/final.odb
 	$(MAKE) clock-tree-report CLOCK_TREE_DB=$(ECO_DIR)/final.odb CLOCK_TREE_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics \
 	  CLOCK_TREE_REPORT=$(ECO_CHECKS)/clock_tree_report.txt
 	$(MAKE) port-clock-report slvt-share pin-table-check $(ECO_AS_FLOW)
+	$(MAKE) worst-paths WORST_PATHS_DB=$(ECO_DIR)/final.odb WORST_PATHS_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics \
+	  WORST_PATHS_REPORT=$(ECO_CHECKS)/worst_paths.txt
+	$(PYTHON) scripts/eco_compare.py build/signoff/p3p_ransac $(ECO_SIGNOFF_DIR) > $(ECO_CHECKS)/compare.rst; \
+	  status=$$?; cat $(ECO_CHECKS)/compare.rst; exit $$status
 
 eco-views: $(ECO_DIR)/final.odb
 	$(MAKE) views $(ECO_AS_FLOW) VIEWS_SIGNOFF=$(ECO_SIGNOFF_DIR) REGFILE_REPORT=$(ECO_CHECKS)/regfile_report.txt
+	$(PYTHON) scripts/compare_boundary.py $(FLOW_DIR)/views_check $(ECO_DIR)/views_check > $(ECO_CHECKS)/boundary_compare.txt; \
+	  status=$$?; cat $(ECO_CHECKS)/boundary_compare.txt; exit $$status
 
 # PICTURE
 # The selection commands work only with the viewer loaded, so this runs with -gui on

@@ -185,6 +185,80 @@ else
   fi
 fi
 
+# WORST PATHS
+# These cases read the routed database through the link of the clock tree cases.
+if [ -s "$flow/final.odb" ]; then
+  worst_paths=(WORST_PATHS_DB="$build/final.odb" WORST_PATHS_REPORT="$build/worst_paths/report.txt")
+
+  # Parasitics that were never written.
+  expect_failure worst_paths_no_spef "FAIL: cannot read parasitics" worst-paths \
+    "${worst_paths[@]}" WORST_PATHS_PARASITICS="$build/no_parasitics"
+
+  # Parasitics of one data net leave every worst path unannotated.
+  expect_failure worst_paths_unannotated "FAIL: the net driven by .* has no parasitics" worst-paths \
+    "${worst_paths[@]}" WORST_PATHS_PARASITICS="$build/data_net_only"
+
+  # A database cut short.
+  head -c 100000 "$flow/final.odb" > "$build/cut.odb"
+  expect_failure worst_paths_cut_database "FAIL: database .*cut.odb not read" worst-paths \
+    WORST_PATHS_DB="$build/cut.odb" WORST_PATHS_REPORT="$build/worst_paths/report.txt" \
+    WORST_PATHS_PARASITICS="$signoff/parasitics"
+
+  # Both clocks false-pathed leave nothing to report.
+  { cat constraints/func.sdc; echo 'set_false_path -from [get_clocks {clk hclk}]'; } > "$build/no_paths.sdc"
+  expect_failure worst_paths_none "FAIL: 0 setup paths timed at SS, 5 expected" worst-paths \
+    "${worst_paths[@]}" WORST_PATHS_PARASITICS="$signoff/parasitics" FLOW_SDC="$build/no_paths.sdc"
+fi
+
+# ECO COMPARISON
+# These cases compare the 1.0 sign-off run with the ECO's, or with faulty copies of it.
+eco_signoff=${ECO_SIGNOFF:-build/signoff/p3p_ransac_eco}
+if [ ! -s "$eco_signoff/report.json" ] || [ ! -s "$eco_signoff/timing/func/SS/sta.tsv" ]; then
+  echo "CHECK TEST FAIL missing $eco_signoff (run make eco-signoff first)"
+  failures+=("eco_compare_inputs")
+else
+  # Links the ECO run into a new folder, all but the named file.
+  eco_copy() {
+    local copy=$1 replaced=$2
+    rm -rf "$copy"
+    mkdir -p "$copy/timing/func/SS" "$copy/timing/func/FF"
+    for file in report.json timing/func/SS/sta.tsv timing/func/FF/sta.tsv; do
+      ln -s "$(realpath "$eco_signoff/$file")" "$copy/$file"
+    done
+    rm "$copy/$replaced"
+  }
+
+  # An after run without the fast corner's table.
+  eco_copy "$build/eco_no_table" timing/func/FF/sta.tsv
+  expect_command_failure eco_compare_no_table "eco_no_table/timing/func/FF/sta.tsv is missing" \
+    python3 scripts/eco_compare.py "$signoff" "$build/eco_no_table"
+
+  # The 1.0 run as the after run has no ECO counts.
+  expect_command_failure eco_compare_no_counts "no figure cells_added" \
+    python3 scripts/eco_compare.py "$signoff" "$signoff"
+
+  # A report without the power figure.
+  eco_copy "$build/eco_no_power" report.json
+  python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["power_mw"]; json.dump(report, open(sys.argv[2], "w"))' \
+    "$eco_signoff/report.json" "$build/eco_no_power/report.json"
+  expect_command_failure eco_compare_no_power "no figure power_mw" \
+    python3 scripts/eco_compare.py "$signoff" "$build/eco_no_power"
+
+  # A slack row whose slack is not a number.
+  eco_copy "$build/eco_unparsed" timing/func/SS/sta.tsv
+  awk -F '\t' -v OFS='\t' '$1 == "slack" && !done { $5 = "n/a"; done = 1 } { print }' \
+    "$eco_signoff/timing/func/SS/sta.tsv" > "$build/eco_unparsed/timing/func/SS/sta.tsv"
+  expect_command_failure eco_compare_unparsed "eco_unparsed/timing/func/SS/sta.tsv:[0-9]+: slack row not understood" \
+    python3 scripts/eco_compare.py "$signoff" "$build/eco_unparsed"
+
+  # A table without the paths of the AHB ports.
+  eco_copy "$build/eco_no_ahb" timing/func/SS/sta.tsv
+  awk -F '\t' '!($1 == "slack" && ($6 ~ /^(ahb_|hresetn)/ || $7 ~ /^(ahb_|hresetn)/))' \
+    "$eco_signoff/timing/func/SS/sta.tsv" > "$build/eco_no_ahb/timing/func/SS/sta.tsv"
+  expect_command_failure eco_compare_no_group "no setup path in group ahb" \
+    python3 scripts/eco_compare.py "$signoff" "$build/eco_no_ahb"
+fi
+
 # PIN TABLE
 # The last pose data bit moves two M4 tracks north of where the committed table has it.
 final_def="$flow/final.def"
