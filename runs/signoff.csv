@@ -16,3 +16,20 @@ p3p_ransac,setup_slack_ns,0.06688
 p3p_ransac,synth_cells,42877
 p3p_ransac,timed_endpoints,29024
 p3p_ransac,wire_length_um,477274
+p3p_ransac_eco,bench_cycles,217273
+p3p_ransac_eco,bench_job_cycles,29838
+p3p_ransac_eco,bench_pose_overhead_cycles,94
+p3p_ransac_eco,bench_score_cycles_per_point,5
+p3p_ransac_eco,cell_area_um2,6800.11
+p3p_ransac_eco,core_area_um2,27627.1
+p3p_ransac_eco,die_area_um2,28355.9
+p3p_ransac_eco,excepted_endpoints,344
+p3p_ransac_eco,exceptions,14
+p3p_ransac_eco,hold_slack_ns,0.008385
+p3p_ransac_eco,max_delays_ns,1.176
+p3p_ransac_eco,period_ns,1.176
+p3p_ransac_eco,power_mw,55.8423
+p3p_ransac_eco,setup_slack_ns,0.06688
+p3p_ransac_eco,synth_cells,42930
+p3p_ransac_eco,timed_endpoints,29069
+p3p_ransac_eco,wire_length_um,479081
