@@ -12,13 +12,59 @@ Each figure below names the run that produced it. Run r08 is the whole
 sign-off of commit ``b139bf1`` from a fresh clone, with the project's own
 checks and the views checks (``runs/r08_record.rst``). Run r11 is a whole
 sign-off of commit ``e5f383c`` with the record compared, which gave SIGNOFF
-PASS.
+PASS. Release 1.1 is signed off by run r13, below.
+
+Release 1.1
+===========
+
+Release 1.1 adds one read-only register, FRAME_SIZE at 0x034, which gives N
+of the last packet's frame (interface specification, sections Result packet
+and Register map). The unmapped range now starts at 0x038. Nothing else in
+the register map or at the ports changed.
+
+The register was added as an ECO on the routed 1.0 database, and every 1.0
+cell kept its place. The 1.1 views are built from the ECO's database into
+``build/eco/views`` by ``make eco-views`` and checked as those of 1.0. For
+the integrator:
+
+- The pins, their order and shapes, the outline and the supply straps are
+  those of 1.0. The 1.1 abstract equals the 1.0 abstract line for line, and
+  the pin table below is checked against the 1.1 layout too.
+- The scan chains keep their ports. Chain 3 gained the eleven FRAME_SIZE
+  flops (947 to 958 flops), so in 1.1 it no longer inverts from
+  ``scan_in[3]`` to ``scan_out[3]``. The chain table of the 1.1 views gives
+  the new order.
+- The timing models of the match and pose streams are unchanged within
+  0.1 ps, except for the clock-to-output of ``irq``, which is up to 8.6 ps
+  earlier at SS. The AHB inputs changed more, because the AHB slave's address
+  decode was rebuilt. The table gives the change of the full timer's boundary
+  figures at the models' conditions, 1.1 less 1.0, from the views checks of
+  the two halves of run r13 (``scripts/compare_boundary.py``).
+
+======  =====================  ==========================  ==========
+Corner  Arc                    Change, ps                  Largest at
+======  =====================  ==========================  ==========
+SS      AHB input setup        -80.0 to +80.0              ``ahb_haddr[0]``
+SS      AHB input hold         -42.7 to +20.2              ``ahb_hsize[0]``
+SS      ``ahb_hrdata`` output  -4.1 to +1.8                ``ahb_hrdata[16]``
+SS      ``irq`` output         -8.6 to +0.6                ``irq``
+FF      AHB input setup        -41.8 to +41.9              ``ahb_haddr[0]``
+FF      AHB input hold         -20.0 to +10.7              ``ahb_hsize[0]``
+FF      ``ahb_hrdata`` output  -1.9 to +0.8                ``ahb_hrdata[16]``
+FF      ``irq`` output         -3.3 to +0.3                ``irq``
+======  =====================  ==========================  ==========
+
+The AHB budgets still hold (sign-off of r13: setup +889.8 ps at SS, hold
++9.8 ps at FF, against +879.2 and +15.6 ps in 1.0), but an SoC that timed
+the AHB port from the 1.0 models must take up the 1.1 models before its own
+sign-off.
 
 Views
 =====
 
-``make views`` writes every view into ``build/flow/views`` from the routed
-database. Views are built, never committed.
+``make views`` writes every view of 1.0 into ``build/flow/views`` from the
+routed database, and ``make eco-views`` those of 1.1 into ``build/eco/views``.
+Views are built, never committed.
 
 ======================================  =================================================
 View                                    Contents
@@ -132,10 +178,10 @@ macro and of the SoC grid add. The macro takes the following share:
 =====================================  =================  ========
 Figure                                 Value              Run
 =====================================  =================  ========
-power, workload activity, TT           55.8 mW            r08, r11
-static drop inside the macro, VDD      1.10% (7.7 mV)     r08, r11
-static drop inside the macro, VSS      1.09% (7.6 mV)     r08, r11
-left for the SoC grid down to M9       1.90% (13.3 mV)    r08, r11
+power, workload activity, TT           55.8 mW            r08, r11, r13
+static drop inside the macro, VDD      1.10% (7.7 mV)     r08, r11, r13
+static drop inside the macro, VSS      1.09% (7.6 mV)     r08, r11, r13
+left for the SoC grid down to M9       1.90% (13.3 mV)    r08, r11, r13
 =====================================  =================  ========
 
 The drop was computed with every M9 strap fed along its whole length, so the
@@ -336,6 +382,10 @@ shifted bit inverted.
 Known limits
 ============
 
+- Release 1.0 holds no spare cells, so a functional change after layout
+  freeze is an all-layer ECO. The 1.1 change placed 185 new cells in free
+  sites, removed 102 and filled the rows again, so the 1.1 GDS differs from
+  1.0 on the base layers as well as on the metals, and every mask changes.
 - The SRAMs have a typical-only timing view. Their cell delays are derated
   by 10% in both directions in every mode and corner, so every path through
   an SRAM is an estimate.

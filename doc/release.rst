@@ -1,6 +1,80 @@
-=============================
-p3p_ransac release 1.0
-=============================
+==========================
+p3p_ransac releases
+==========================
+
+Release 1.1
+===========
+
+Release 1.1 adds the read-only register FRAME_SIZE at 0x034, which gives N of
+the frame behind the last result packet, so that software can turn the inlier
+count into an inlier ratio (interface specification, sections Result packet
+and Register map). It was made as an ECO on the routed 1.0 database: every 1.0
+cell kept its place, and the ports, pins, outline and supply straps are those
+of 1.0. The release is commit ``880ae32``. Its release run r13 built 1.0 and
+the ECO with ``make signoff ECO_SIGNOFF_FLAGS=--release`` from a clean
+checkout. The sign-off command gave SIGNOFF PASS on 1.0 with its record
+compared and on the ECO with the release bars and its record compared
+(``runs/r13_release.rst``). Nothing stands in ``signoff/pending`` or
+``tb/pending``.
+
+For the integrator
+------------------
+
+- Register map: FRAME_SIZE at 0x034, reset 0 by the core reset, written
+  together with ITER_COUNT and BEST_INLIERS. The unmapped range is now
+  0x038 to 0x7FC.
+- Pins, abstract, outline and supply are unchanged. The 1.1 abstract equals
+  the 1.0 abstract, and the pin table is checked against both layouts.
+- Timing models: the match and pose streams are within 0.1 ps of 1.0, apart
+  from ``irq``, which leaves up to 8.6 ps earlier at SS. The AHB inputs
+  moved by up to 80 ps at SS, because the AHB slave's address decode was
+  rebuilt. The integration notes give the table. The AHB budgets still hold
+  with room.
+- Scan chain 3 holds the eleven new flops (958 flops), so it no longer
+  inverts end to end.
+
+Figures
+-------
+
+All from run r13, against 1.0 (run r08, repeated in r13).
+
+==========================================  ================================
+Figure                                      1.1
+==========================================  ================================
+setup, ``clk`` at SS, functional mode       +66.9 ps (1.0: +66.9 ps)
+hold at FF, worst of all modes              +8.4 ps (1.0: +8.9 ps)
+port interfaces, setup at SS / hold at FF   match +130.5 / +22.8 ps,
+                                            pose +330.7 / +43.3 ps,
+                                            AHB +889.8 / +9.8 ps
+cells added, removed, moved, resized        183, 102, 0, 0
+nets rerouted                               550
+cells placed                                47,753 (1.0: 47,672)
+power, workload at TT                       55.8 mW
+static IR drop, worst rail                  1.10%
+register file                               8,528 cells, 1,349.48 um2,
+                                            worst read +164.1 ps, 5.9% wire
+==========================================  ================================
+
+Not run or not covered
+----------------------
+
+Everything listed for 1.0 below still applies. In addition:
+
+- 1.0 holds no spare cells, so the change is an all-layer ECO and every
+  mask changes.
+- The AHB hold slack at FF fell from +15.6 to +9.8 ps, since the rebuilt
+  decode is faster. It meets the specification and the flow's 10 ps hold
+  target, but no longer with 1.0's room.
+- The unit benches of the register block and the AHB slave were not rerun on
+  the patched RTL. The top-level bench and the sign-off command's mutants
+  cover the change.
+- The ECO's own mutant draw caught 26 of 30 and 17 of 20, with the 1.0
+  survivors and none on the changed lines. A draw kept to the register block
+  and the AHB slave misses the 85% bar on survivors in the 1.0 logic of the
+  register block (``runs/r13_release.rst``).
+
+Release 1.0
+===========
 
 Release 1.0 hands ``p3p_ransac`` to chip integration as a signed-off hard macro
 of 191.65 x 147.96 um in ASAP7, for a core clock of 850 MHz and a fabric clock of
@@ -11,7 +85,7 @@ compared (``runs/r10_release.rst``). Nothing stands in ``signoff/pending`` or
 ``tb/pending``.
 
 Delivered views
-===============
+---------------
 
 ``make views`` builds every view from the routed database after the sign-off
 run. The integration notes describe each one and how to use it.
@@ -30,7 +104,7 @@ kit's Liberty alone and compares the result with the sign-off run, and compares
 every boundary arc of the models with the full timer.
 
 Figures
-=======
+-------
 
 All figures are from run r08 (commit ``b139bf1``). Runs r09 and r10 repeated
 them with the record compared.
@@ -56,7 +130,7 @@ register file, worst read slack, wire       +164.1 ps, 5.9%
 ==========================================  ================================
 
 Not run or not covered
-======================
+----------------------
 
 - The SRAMs have a typical-only timing view, derated by 10%, so every path
   through them is an estimate. They have no layout, so DRC and LVS see only

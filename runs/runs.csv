@@ -9,3 +9,6 @@ r07,920f7ab,signoff (whole; --release),66.9,0,879.2,8.9 (FF),162 (global route a
 r08,b139bf1,signoff (whole; --record),66.9,0,879.2,8.9 (FF),162 (global route against 25% derated capacity; detailed route clean),0,6790.5,47672,SIGNOFF PASS from a clean clone with the record renewed; own checks and views checks pass; figures equal to r07
 r09,86347ab,signoff (whole; record compared),66.9,0,879.2,8.9 (FF),162 (global route against 25% derated capacity; detailed route clean),0,6790.5,47672,SIGNOFF PASS from a clean clone with the record compared (19 of 19); own checks and views checks pass; figures equal to r08
 r10,03a3c3d,signoff (whole; --release),66.9,0,879.2,8.9 (FF),162 (global route against 25% derated capacity; detailed route clean),0,6790.5,47672,release 1.0: SIGNOFF PASS with --release and the record compared from a clean clone; own checks and views checks pass; figures equal to r08
+r11,e5f383c,signoff (whole; record compared),66.9,0,879.2,8.9 (FF),162 (global route against 25% derated capacity; detailed route clean),0,6790.5,47672,release 1.0 repeated on the session's build: SIGNOFF PASS with the record compared (19 of 19); own checks and views checks pass
+r12,01d95ab (working tree),ECO signoff (whole; --record),66.9,0,889.8,8.4 (FF),ECO: incremental global route; detailed route 0 violations,0,6800.1,47753,first whole sign-off of the 1.1 ECO: SIGNOFF PASS (29 passed) with its record written; 183 cells added, 102 removed, 0 moved, 550 nets rerouted; own checks and views checks pass
+r13,880ae32,signoff (whole; 1.0 record compared and ECO --release),66.9,0,889.8,8.4 (FF),ECO: incremental global route; detailed route 0 violations,0,6800.1,47753,release 1.1 from a clean clone in 35 minutes: SIGNOFF PASS on 1.0 (29 passed; record 19 of 19) and on the ECO with --release (30 passed; record 19 of 19); own checks and views checks of both pass; ECO figures equal to r12
