@@ -38,8 +38,9 @@ def read_settings(path):
 
 
 def read_lefs(paths):
+    """Size of each macro and the direction of each of its pins."""
     sizes = {}
-    outputs = {}
+    directions = {}
     for path in paths:
         macro = None
         pin = None
@@ -49,14 +50,14 @@ def read_lefs(paths):
                 continue
             if words[0] == "MACRO":
                 macro = words[1]
-                outputs[macro] = set()
+                directions[macro] = {}
             elif macro and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif macro and words[0] == "PIN":
                 pin = words[1]
-            elif macro and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
-                outputs[macro].add(pin)
-    return sizes, outputs
+            elif macro and pin and words[0] == "DIRECTION":
+                directions[macro][pin] = words[1]
+    return sizes, directions
 
 
 def def_statements(path, section):
@@ -402,7 +403,8 @@ def main():
                            ("asap7sc7p5t_28_L_1x_220121a.lef", "fakeram_256x64.lef", "fakeram_256x128.lef")]
 
     settings = read_settings(options.settings)
-    sizes, outputs = read_lefs(lefs)
+    sizes, directions = read_lefs(lefs)
+    outputs = {macro: {pin for pin, kind in pins.items() if kind == "OUTPUT"} for macro, pins in directions.items()}
     design = read_def(options.def_file)
     margin, core_width, core_height = check_outline(design, sizes, settings)
     boxes = check_macros(design, sizes, settings, margin, core_width, core_height)

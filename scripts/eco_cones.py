@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 """Fan-in cones of the ECO's registers in the resynthesized netlist, as Tcl lists."""
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import read_lefs  # noqa: E402
 
 FLOP = re.compile(r"^(DFF|SDF)")
 MACRO = re.compile(r"^fakeram")
@@ -20,26 +24,6 @@ def plain(name):
 
 def base_name(instance):
     return instance.split("$", 1)[0]
-
-
-def read_lef_pins(paths):
-    directions = {}
-    for path in paths:
-        macro = pin = None
-        for line in open(path):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1]
-                directions.setdefault(macro, {})
-            elif words[0] == "PIN" and macro:
-                pin = words[1]
-            elif words[0] == "DIRECTION" and macro and pin:
-                directions[macro][pin] = words[1]
-            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                macro = pin = None
-    return directions
 
 
 class Netlist:
@@ -156,7 +140,7 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    directions = read_lef_pins(args.lef)
+    directions = read_lefs(args.lef)[1]
     new = Netlist(args.netlist, directions)
     base = Netlist(args.base, directions)
     base_registers = base.registers()
