@@ -354,27 +354,30 @@ The tester gets 2,000 ps of the 10 ns shift period on each side of every scan
 port, counted from the mean clock arrival.
 
 Every flop but the two of the reset synchronizer is on one of eight chains,
-6,724 flops in all. No chain mixes clocks.
+6,724 flops in all in 1.0 and 6,735 in 1.1. No chain mixes clocks.
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Release 1.1 differs
+only in chain 3, which holds the eleven FRAME_SIZE flops after
+``u_cfg_regs.best_inliers[6]``.
 
-=====  ======  =====  ==================  =====
-Chain  Clock   Flops  Inverts end to end  Run
-=====  ======  =====  ==================  =====
-0      clk     946    no                  r08
-1      clk     946    no                  r08
-2      clk     946    no                  r08
-3      clk     947    yes                 r08
-4      clk     947    yes                 r08
-5      clk     946    no                  r08
-6      clk     946    no                  r08
-7      hclk    100    no                  r08
-=====  ======  =====  ==================  =====
+=====  ======  ==========  ==========  ==================  ===========
+Chain  Clock   Flops, 1.0  Flops, 1.1  Inverts end to end  Runs
+=====  ======  ==========  ==========  ==================  ===========
+0      clk     946         946         no                  r08, r13
+1      clk     946         946         no                  r08, r13
+2      clk     946         946         no                  r08, r13
+3      clk     947         958         yes in 1.0, no 1.1  r08, r13
+4      clk     947         947         yes                 r08, r13
+5      clk     946         946         no                  r08, r13
+6      clk     946         946         no                  r08, r13
+7      hclk    100         100         no                  r08, r13
+=====  ======  ==========  ==========  ==================  ===========
 
 The library's scan flop has only an inverting output, so a bit is inverted
 once for each flop and each inverter on its chain's links. The scan shift
 simulation counts them from the netlist and shifts a pattern through every
-chain. Test patterns must take the inversion of chains 3 and 4 into account.
+chain. Test patterns must take the inversion of chains 3 and 4 into account
+in 1.0, and of chain 4 alone in 1.1.
 The order of the flops is given in the scan definition and in the chain
 table ``p3p_ransac_scan.txt``, which also marks the flops that hold a
 shifted bit inverted.
