@@ -45,7 +45,8 @@ ECO_REGISTERS = 'u_cfg_regs\.frame_size\[\d+\]' 'u_cfg_regs\.acc_rdata\[([0-9]|1
                 'u_ahb_slave\.(state_q\[\d\]|hreadyout|hresp)'
 ECO_CELL_LEFS = $(filter-out %tech_1x_201209.lef,$(FLOW_LEFS))
 
-$(ECO_DIR)/cones.tcl: $(call sums,$(ECO_NETLIST) $(FLOW_NETLIST) $(FLOW_DIR)/final.def scripts/eco_cones.py eco.mk)
+$(ECO_DIR)/cones.tcl: $(call sums,$(ECO_NETLIST) $(FLOW_NETLIST) $(FLOW_DIR)/final.def scripts/eco_cones.py \
+                      scripts/check_floorplan.py eco.mk)
 	$(PYTHON) scripts/eco_cones.py $(ECO_NETLIST) --base $(FLOW_NETLIST) --def $(FLOW_DIR)/final.def \
 	  $(addprefix --lef ,$(ECO_CELL_LEFS)) \
 	  $(addprefix --register ,$(ECO_REGISTERS)) --output $@
