@@ -107,3 +107,4 @@ signoff: gds
 	$(MAKE) port-clock-report slvt-share pin-table-check
 	$(MAKE) views
 	$(MAKE) eco-signoff
+	$(MAKE) eco-register-mutants

@@ -139,3 +139,12 @@ eco-picture: $(ECO_DIR)/eco_cells.png
 $(ECO_DIR)/eco_cells.png: $(call sums,$(ECO_DIR)/final.odb flow/eco_picture.tcl)
 	ECO_DIR=$(ECO_DIR) QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/eco_picture.tcl > $(ECO_DIR)/picture.log 2>&1
 	test -s $@
+
+# MUTANTS OF THE REGISTER BLOCK
+# The ECO's own draw spreads its mutants over the whole design, so few land on the
+# changed lines. This draw is kept to the register block and the AHB slave. It misses
+# the 85% bar on survivors in the 1.0 logic of the register block, and signoff/pending
+# holds that row.
+.PHONY: eco-register-mutants
+eco-register-mutants: $(ECO_STAMP)
+	signoff run signoff/p3p_ransac_eco_mutants.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/eco_register_mutants
