@@ -12,7 +12,8 @@ Each figure below names the run that produced it. Run r08 is the whole
 sign-off of commit ``b139bf1`` from a fresh clone, with the project's own
 checks and the views checks (``runs/r08_record.rst``). Run r11 is a whole
 sign-off of commit ``e5f383c`` with the record compared, which gave SIGNOFF
-PASS. Release 1.1 is signed off by run r13, below.
+PASS. Release 1.1 is signed off by run r14, and its figures come from run
+r13, which r14 repeated exactly.
 
 Release 1.1
 ===========

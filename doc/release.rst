@@ -10,12 +10,13 @@ the frame behind the last result packet, so that software can turn the inlier
 count into an inlier ratio (interface specification, sections Result packet
 and Register map). It was made as an ECO on the routed 1.0 database: every 1.0
 cell kept its place, and the ports, pins, outline and supply straps are those
-of 1.0. The release is commit ``880ae32``. Its release run r13 built 1.0 and
+of 1.0. The release is commit ``e3b4799``. Its release run r14 built 1.0 and
 the ECO with ``make signoff ECO_SIGNOFF_FLAGS=--release`` from a clean
 checkout. The sign-off command gave SIGNOFF PASS on 1.0 with its record
 compared and on the ECO with the release bars and its record compared
-(``runs/r13_release.rst``). Nothing stands in ``signoff/pending`` or
-``tb/pending``.
+(``runs/r14_release.rst``; the first release run r13 of commit ``880ae32``
+gave the same figures, ``runs/r13_release.rst``). ``signoff/pending`` holds
+one row, for the register-block mutant draw, and ``tb/pending`` is empty.
 
 For the integrator
 ------------------
@@ -36,7 +37,8 @@ For the integrator
 Figures
 -------
 
-All from run r13, against 1.0 (run r08, repeated in r13).
+All from run r13, repeated exactly by r14, against 1.0 (run r08, repeated in
+r13 and r14).
 
 ==========================================  ================================
 Figure                                      1.1
@@ -70,8 +72,9 @@ Everything listed for 1.0 below still applies. In addition:
   cover the change.
 - The ECO's own mutant draw caught 26 of 30 and 17 of 20, with the 1.0
   survivors and none on the changed lines. A draw kept to the register block
-  and the AHB slave misses the 85% bar on survivors in the 1.0 logic of the
-  register block (``runs/r13_release.rst``).
+  and the AHB slave misses the 85% bar in its default draw (24 of 30) on
+  survivors in 1.0 logic, held in ``signoff/pending``
+  (``runs/r14_release.rst``).
 
 Release 1.0
 ===========

@@ -19,14 +19,17 @@ bank columns and the AHB pins.*
 
 ## Status
 
-**Release 1.1** is commit `880ae32`. It adds the read-only register FRAME_SIZE at
+**Release 1.1** is commit `e3b4799`. It adds the read-only register FRAME_SIZE at
 0x034 (N of the last packet's frame, [interface specification](doc/interface.rst)) as an
-ECO on the routed 1.0 database. Its release run r13 gave **SIGNOFF PASS** on both
+ECO on the routed 1.0 database. Its release run r14 gave **SIGNOFF PASS** on both
 configurations: `make signoff ECO_SIGNOFF_FLAGS=--release` from a fresh clone built
 and signed off 1.0 with its record compared, then built the ECO and signed it off
 with the release bars and its record compared, and ran the project's own checks and
-the hand-off views with their checks on both ([runs/r13_release.rst](runs/r13_release.rst)).
-Nothing stands in `signoff/pending` or `tb/pending`. The release note is
+the hand-off views with their checks on both ([runs/r14_release.rst](runs/r14_release.rst);
+the first release run r13 of commit `880ae32`, before the second bench round, gave the
+same figures and is recorded in [runs/r13_release.rst](runs/r13_release.rst)).
+`signoff/pending` holds one row, for the register-block mutant draw below; `tb/pending`
+is empty. The release note is
 [doc/release.rst](doc/release.rst), and the [integration notes](doc/integration.rst)
 say what changed for the integrator.
 
@@ -59,9 +62,10 @@ Open, and not covered by the verdict:
 - The ECO's own draw caught 26 of 30 and 17 of 20 mutants, with the same seven
   survivors and none on the changed lines. A draw kept to the register block and the AHB
   slave (`signoff/p3p_ransac_eco_mutants.toml`, four seeds) put one mutant on a changed
-  line, which the bench caught, and misses the 85% bar (23 to 25 of 30) on survivors in
-  the 1.0 logic of the register block, such as bits of the job copy; those are a weakness
-  of the 1.0 bench and are listed in [runs/r13_release.rst](runs/r13_release.rst).
+  line, which the bench caught, and catches 24, 26, 24 and 26 of 30, so the default draw
+  misses the 85% bar. Its survivors are in 1.0 logic, such as bits of the job copy;
+  they are a weakness of the 1.0 bench and stand in `signoff/pending`
+  ([runs/r14_release.rst](runs/r14_release.rst)).
 - Scan capture has no constraints of its own, and no test patterns exist.
 - 1.0 holds no spare cells, so the 1.1 change is an all-layer ECO and every mask changes.
 - The unit benches of the register block and the AHB slave were not rerun on the
@@ -69,8 +73,9 @@ Open, and not covered by the verdict:
 
 ## Targets against measured results
 
-Figures of 1.1 are from run r13 (commit `880ae32`), those of 1.0 from run r08,
-repeated by r10 and, in the 1.0 half of r13, again. Port slacks are the worst of each
+Figures of 1.1 are from run r13 (commit `880ae32`) and were repeated exactly by the
+release run r14 (commit `e3b4799`); those of 1.0 are from run r08, repeated by r10 and
+in the 1.0 halves of r13 and r14. Port slacks are the worst of each
 interface in the sign-off timing, setup at SS and hold at FF.
 
 | Target (specification) | Limit | 1.1 (r13) | 1.0 (r08) |
