@@ -68,7 +68,7 @@ CLOCK_TREE_SDC ?= $(FLOW_SDC)
 CLOCK_TREE_REPORT ?= build/checks/clock_tree_report.txt
 CLOCK_TREE_PART = $(basename $(CLOCK_TREE_REPORT))
 
-clock-tree-report: $(CLOCK_TREE_DB) scripts/clock_tree_report.tcl scripts/clock_sinks.tcl
+clock-tree-report: $(CLOCK_TREE_DB) scripts/clock_tree_report.tcl scripts/clock_sinks.tcl scripts/annotation.tcl
 	@mkdir -p $(dir $(CLOCK_TREE_REPORT))
 	@rm -f $(CLOCK_TREE_REPORT)
 	@for corner in SS FF; do \
@@ -90,7 +90,7 @@ WORST_PATHS_PARASITICS ?= build/signoff/p3p_ransac/parasitics
 WORST_PATHS_REPORT ?= build/checks/worst_paths.txt
 WORST_PATHS_PART = $(basename $(WORST_PATHS_REPORT))
 
-worst-paths: $(WORST_PATHS_DB) $(CORNER_LIBS_SS) $(CORNER_LIBS_FF) scripts/worst_paths.tcl
+worst-paths: $(WORST_PATHS_DB) $(CORNER_LIBS_SS) $(CORNER_LIBS_FF) scripts/worst_paths.tcl scripts/annotation.tcl
 	@mkdir -p $(dir $(WORST_PATHS_REPORT))
 	@rm -f $(WORST_PATHS_REPORT)
 	@for run in SS:setup FF:hold; do \

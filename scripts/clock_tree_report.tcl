@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 source flow/scan_lib.tcl
 source scripts/clock_sinks.tcl
+source scripts/annotation.tcl
 set corner [lindex $corners 0]
 
 proc fail {message} {
@@ -57,23 +58,13 @@ if {[catch {read_spef $spef} message]} { fail "parasitics $spef not read: $messa
 # CLOCK NET ANNOTATION
 # A clock net left out of the file would be timed on its pin loads alone, so every
 # unannotated driver is looked up and none may carry a clock.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set counts {}
+lassign [unannotated_drivers] counts names
 set clock_drivers {}
-foreach line [split $annotation \n] {
-  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
-    dict set counts $kind $count
-    continue
-  }
-  set name [string trim $line]
-  if {$name eq ""} continue
+foreach name $names {
   set object [get_pins -quiet $name]
   if {$object eq ""} { set object [get_ports -quiet $name] }
-  if {$object eq ""} { fail "unparsed line in the annotation report: $line" }
+  if {$object eq ""} { fail "unparsed line in the annotation report: $name" }
   if {[llength [get_property $object clocks]] > 0} { lappend clock_drivers $name }
-}
-foreach kind {unannotated {partially unannotated}} {
-  if {![dict exists $counts $kind]} { fail "the annotation report gives no count of $kind drivers" }
 }
 if {[llength $clock_drivers] > 0} {
   fail "[llength $clock_drivers] clock network drivers without parasitics in $spef, such as [lindex $clock_drivers 0]"

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/corners.tcl
+source scripts/annotation.tcl
 set corner [lindex $corners 0]
 
 proc fail {message} {
@@ -33,20 +34,9 @@ if {[catch {read_spef $spef} message]} { fail "parasitics $spef not read: $messa
 # ANNOTATION
 # Drivers that the parasitics leave out are collected, and a reported path may cross
 # none of them, so that parasitics of another layout cannot pass unnoticed.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set counts {}
+lassign [unannotated_drivers] counts names
 set unannotated {}
-foreach line [split $annotation \n] {
-  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
-    dict set counts $kind $count
-    continue
-  }
-  set name [string trim $line]
-  if {$name ne ""} { dict set unannotated $name 1 }
-}
-foreach kind {unannotated {partially unannotated}} {
-  if {![dict exists $counts $kind]} { fail "the annotation report gives no count of $kind drivers" }
-}
+foreach name $names { dict set unannotated $name 1 }
 set listed [expr {[dict get $counts unannotated] + [dict get $counts {partially unannotated}]}]
 if {[dict size $unannotated] != $listed} {
   fail "the annotation report counts $listed drivers and lists [dict size $unannotated]"
