@@ -21,7 +21,6 @@ foreach {layers adjustment} $route_layer_adjustments {
 source $eco_dir/cones.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 
 # Names with bus brackets are kept escaped in the database.
 proc find_inst {name} {
@@ -57,6 +56,7 @@ set output_nets {}
 set index 0
 foreach entry $eco_new_registers {
   lassign $entry name plain clock
+  if {$clock ne "clk"} { error "new register $name is clocked by $clock, and only clk leaves are taken below" }
   set master [$db findMaster [dict get $scan_flop_map $plain]]
   set flop [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
   set net [odb::dbNet_create $block "eco_q_$index"]
