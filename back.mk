@@ -36,11 +36,14 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb $(call sums,flow/finish.tcl $(BACK_
 	$(PNR_LOG_CHECK) $(FLOW_DIR)/finish.log
 
 # The cells keep their drawn layouts as instances. The platform has no layout for the
-# SRAMs, which stay LEF abstracts.
+# SRAMs, which stay LEF abstracts. The merge takes the final DEF of the folder given,
+# which the ECO's GDS uses too.
+gds_merge = klayout -zz -r flow/gds.py -rd def_file=$(1)/final.def \
+  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(FLOW_LEFS)" \
+  -rd gds_files="$(CELL_GDS)" -rd out=$@ > $(1)/gds.log 2>&1 || (tail -20 $(1)/gds.log; exit 1)
+
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(call sums,flow/gds.py)
-	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def \
-	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(FLOW_LEFS)" \
-	  -rd gds_files="$(CELL_GDS)" -rd out=$@ > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
+	$(call gds_merge,$(FLOW_DIR))
 
 $(BACK_DIR)/final.png: $(FLOW_DIR)/final.odb $(call sums,flow/final_picture.tcl)
 	mkdir -p $(BACK_DIR)

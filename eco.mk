@@ -79,9 +79,7 @@ $(ECO_DIR)/final.odb: $(call sums,$(ECO_DIR)/route.odb flow/finish.tcl $(ECO_SCR
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/p3p_ransac.scandef: $(ECO_DIR)/final.odb ;
 
 $(ECO_DIR)/final.gds: $(call sums,$(ECO_DIR)/final.odb flow/gds.py)
-	klayout -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/final.def \
-	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(FLOW_LEFS)" \
-	  -rd gds_files="$(CELL_GDS)" -rd out=$@ > $(ECO_DIR)/gds.log 2>&1 || (tail -20 $(ECO_DIR)/gds.log; exit 1)
+	$(call gds_merge,$(ECO_DIR))
 
 .PHONY: eco-synth eco-patch eco-route eco-final eco-gds
 eco-synth: $(ECO_NETLIST)
