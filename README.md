@@ -30,9 +30,10 @@ the first release run r13 of commit `880ae32`, before the second bench round, ga
 same figures and is recorded in [runs/r13_release.rst](runs/r13_release.rst)).
 `signoff/pending` holds one row, for the register-block mutant draw below; `tb/pending`
 is empty.
-Commits after `e3b4799` change run records and documents, and two scripts whose outputs
-stay byte for byte the same: the annotation reader of the clock-tree and worst-path
-reports, and a guard in the ECO's patch stage. The release note is
+Commits after `e3b4799` change run records and documents, two scripts whose outputs stay
+byte for byte the same (the annotation reader of the clock-tree and worst-path reports,
+and a guard in the ECO's patch stage), and one GDS merge command shared by 1.0 and the
+ECO, whose layout KLayout finds identical to r14's. The release note is
 [doc/release.rst](doc/release.rst), and the [integration notes](doc/integration.rst)
 say what changed for the integrator.
 
