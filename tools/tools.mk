@@ -19,6 +19,7 @@ PNR_IR_SUMMARY = grep -E '^(Net|Worstcase IR drop|Percentage drop)'
 # runs in the real folder with its inputs one level below. Scan is compared in the
 # functional mode, with the scan outputs taken off both sides.
 EQUIV_DIR = $(realpath $(FLOW_DIR))/equiv
+EQUIV_HINTS ?= $(realpath $(FLOW_DIR))/synth/stages
 EQUIV_LIBS = $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),$(realpath $(lib)))
 
 .PHONY: equiv
@@ -35,6 +36,6 @@ equiv: $(FLOW_DIR)/place.odb
 	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk', 'hclk']" \
 	  "control_rule: off" "constants: {scan_en: 0}" "budget_wall_s: 1800" "threads: $(FLOW_THREADS)" \
 	  "ignored_cells: [TAPCELL_ASAP7_75t_L]" \
-	  "hints: ['$(realpath $(FLOW_DIR))/synth/stages']" > $(EQUIV_DIR)/job.yaml
+	  "hints: ['$(EQUIV_HINTS)']" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && taskset -c $(FLOW_CPUS) eqcheck --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -5 equiv.log; exit $$status
