@@ -8,6 +8,7 @@ include flow.mk
 include back.mk
 include views.mk
 include eco.mk
+include compact.mk
 include tools/xcheck.mk
 include tools/scan.mk
 
@@ -89,6 +90,7 @@ early: $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/place.def --out build/signoff/early
 
 CHECK_STEPS = model-test gen-test ucode-check unit-test bench-check eco-model-test eco-bench-check place equiv early \
+              compact-bench-check compact-place compact-equiv compact-early compact-check-floorplan \
               check-floorplan xcheck scan-shift
 
 check: $(CHECK_STEPS)
@@ -98,8 +100,10 @@ check-steps:
 
 # WHOLE SIGN-OFF
 # From a clean checkout: the flow to GDS, the sign-off command, then the project's own
-# checks of what the command does not measure, for release 1.0 and then for the ECO.
+# checks of what the command does not measure, for release 1.0, the ECO (1.1) and the
+# compact derivative (2.0). The 1.0 database is first compared with its digest.
 signoff: gds
+	$(MAKE) def-digest-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS) --out build/signoff/p3p_ransac
 	$(MAKE) xcheck scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) regfile-report REGFILE_DB=$(FLOW_DIR)/final.odb REGFILE_PARASITICS=build/signoff/p3p_ransac/parasitics
@@ -108,3 +112,4 @@ signoff: gds
 	$(MAKE) views
 	$(MAKE) eco-signoff
 	$(MAKE) eco-register-mutants
+	$(MAKE) compact-signoff

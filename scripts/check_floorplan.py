@@ -6,9 +6,17 @@ import os
 import re
 import sys
 
-TARGET_UTILIZATION = 0.56
 TARGET_ASPECT = 1.3
 MIN_CHANNEL = 14.0
+
+# The 1.0 outline is held on the placed design. The compact derivative's starting
+# utilization must round to 70% on the floorplan, before taps, repair and the tree.
+# Its bank columns leave only a few full-width rows above them, which get taps like
+# any row, so the 1.0 rule for that strip does not apply.
+OUTLINES = {
+    "1.0": {"utilization": 0.56, "bank_share": 0.5, "strip": MIN_CHANNEL},
+    "compact": {"utilization": 0.70, "bank_share": 0.55, "strip": None},
+}
 TOP_SIGNAL_LAYER = 7
 CHAIN_COUNT = 8
 FABRIC_CHAINS = {7}
@@ -31,6 +39,9 @@ def fail(message):
 def read_settings(path):
     settings = {}
     for line in open(path):
+        source = re.match(r"\s*source\s+(\S+)", line)
+        if source:
+            settings.update(read_settings(source.group(1)))
         match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip("{}")
@@ -178,9 +189,19 @@ def data_source(design, outputs, flop):
 
 
 # CHECKS
-def check_outline(design, sizes, settings):
-    if float(settings["core_utilization"]) != TARGET_UTILIZATION:
-        fail(f"flow utilization {settings['core_utilization']} is not {TARGET_UTILIZATION}")
+def cell_area(design, sizes, taps):
+    area = 0.0
+    for master, place in design["components"].values():
+        if taps or not master.startswith("TAPCELL"):
+            width, height = sizes[master]
+            area += width * height
+    return area
+
+
+def check_outline(design, sizes, settings, outline, floorplan):
+    target = outline["utilization"]
+    if float(settings["core_utilization"]) != target:
+        fail(f"flow utilization {settings['core_utilization']} is not {target}")
     if float(settings["core_aspect"]) != TARGET_ASPECT:
         fail(f"flow aspect {settings['core_aspect']} is not {TARGET_ASPECT}")
     margin = float(settings["core_margin"])
@@ -190,14 +211,16 @@ def check_outline(design, sizes, settings):
     aspect = core_width / core_height
     if abs(aspect - TARGET_ASPECT) > 0.05:
         fail(f"core aspect {aspect:.3f} is not {TARGET_ASPECT}")
-    area = 0.0
-    for master, place in design["components"].values():
-        width, height = sizes[master]
-        area += width * height
-    utilization = area / (core_width * core_height)
+    utilization = cell_area(design, sizes, taps=True) / (core_width * core_height)
     print(f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}, utilization {100 * utilization:.1f}%")
-    if not TARGET_UTILIZATION - 0.02 <= utilization <= TARGET_UTILIZATION + 0.08:
-        fail(f"utilization {100 * utilization:.1f}% is not near {100 * TARGET_UTILIZATION:.0f}%")
+    if floorplan is None:
+        if not target - 0.02 <= utilization <= target + 0.08:
+            fail(f"utilization {100 * utilization:.1f}% is not near {100 * target:.0f}%")
+    else:
+        starting = cell_area(floorplan, sizes, taps=False) / (core_width * core_height)
+        print(f"starting utilization {100 * starting:.2f}% on the floorplan")
+        if round(100 * starting) != round(100 * target):
+            fail(f"starting utilization {100 * starting:.2f}% does not round to {100 * target:.0f}%")
     return margin, core_width, core_height
 
 
@@ -217,7 +240,7 @@ def pin_edge_x(box):
     return box[0] if box[4] == "N" else box[2]
 
 
-def check_macros(design, sizes, settings, margin, core_width, core_height):
+def check_macros(design, sizes, settings, outline, margin, core_width, core_height):
     boxes = macro_boxes(design, sizes)
     if len(boxes) != 9:
         fail(f"{len(boxes)} SRAMs placed, 9 expected")
@@ -247,8 +270,8 @@ def check_macros(design, sizes, settings, margin, core_width, core_height):
         point, bearing = column["point"], column["bearing"]
         if abs(point[0] - bearing[0]) > 1e-3 or point[4] != bearing[4] or point[1] < bearing[3] - 1e-3:
             fail(f"bank {index}: the point bank does not stand above the bearing bank")
-        if bearing[2] > margin + core_width / 2 + 10:
-            fail(f"bank {index} reaches past the west half")
+        if bearing[2] > margin + core_width * outline["bank_share"] + 10:
+            fail(f"bank {index} reaches past the west part")
     # Each bank's pin edge must look across a channel at the pin edge of another bank.
     banks = [box for name, box in boxes.items() if "bank" in name]
     for index, column in sorted(columns.items()):
@@ -279,7 +302,7 @@ def check_macros(design, sizes, settings, margin, core_width, core_height):
     return boxes
 
 
-def check_keepouts(design, sizes, settings, boxes):
+def check_keepouts(design, sizes, settings, outline, boxes):
     halo = float(settings["macro_row_halo"]) - 1e-3
     for name, (master, place) in design["components"].items():
         if master.startswith("fakeram") or place is None:
@@ -292,8 +315,8 @@ def check_keepouts(design, sizes, settings, boxes):
                 return
     bank_top = max(box[3] for name, box in boxes.items() if "bank" in name)
     core_top = design["die"][3] - float(settings["core_margin"])
-    if core_top - bank_top < MIN_CHANNEL:
-        fail(f"the strip above the banks is {core_top - bank_top:.2f} um, under {MIN_CHANNEL} um")
+    if outline["strip"] is not None and core_top - bank_top < outline["strip"]:
+        fail(f"the strip above the banks is {core_top - bank_top:.2f} um, under {outline['strip']} um")
 
 
 def check_pins(design, settings):
@@ -396,6 +419,8 @@ def main():
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--scandef", help="scan definition; default p3p_ransac.scandef beside the DEF")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="1.0")
+    parser.add_argument("--floorplan", help="floorplan DEF, for the starting utilization")
     parser.add_argument("--lef", action="append", help="cell and SRAM LEFs; default the kit's LVT cells and SRAMs")
     options = parser.parse_args()
     scandef = options.scandef or os.path.join(os.path.dirname(options.def_file), "p3p_ransac.scandef")
@@ -406,9 +431,13 @@ def main():
     sizes, directions = read_lefs(lefs)
     outputs = {macro: {pin for pin, kind in pins.items() if kind == "OUTPUT"} for macro, pins in directions.items()}
     design = read_def(options.def_file)
-    margin, core_width, core_height = check_outline(design, sizes, settings)
-    boxes = check_macros(design, sizes, settings, margin, core_width, core_height)
-    check_keepouts(design, sizes, settings, boxes)
+    outline = OUTLINES[options.outline]
+    if options.outline != "1.0" and not options.floorplan:
+        parser.error(f"the {options.outline} outline is held on its floorplan: give --floorplan")
+    floorplan = read_def(options.floorplan) if options.floorplan else None
+    margin, core_width, core_height = check_outline(design, sizes, settings, outline, floorplan)
+    boxes = check_macros(design, sizes, settings, outline, margin, core_width, core_height)
+    check_keepouts(design, sizes, settings, outline, boxes)
     check_pins(design, settings)
     check_layers(design, settings)
     check_scan(design, outputs, read_scandef(scandef))

@@ -99,6 +99,8 @@ def main():
     parser.add_argument("before", help="sign-off run folder before the change")
     parser.add_argument("after", help="sign-off run folder after the change")
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--new-layout", action="store_true",
+                        help="the after run is a layout of its own, with no frozen start and so no ECO counts")
     args = parser.parse_args()
 
     rows = []
@@ -114,7 +116,7 @@ def main():
         values = [views_timing.figure(report, key, path) if report else None for report, path in reports]
         rows.append((label, *[None if value is None else value * scale for value in values], form))
     after_report, after_path = reports[1]
-    for key, label, form, scale in ECO_FIGURES:
+    for key, label, form, scale in () if args.new_layout else ECO_FIGURES:
         value = views_timing.figure(after_report, key, after_path) if after_report else None
         rows.append((label, None, None if value is None else value * scale, form))
 

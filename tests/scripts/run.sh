@@ -428,6 +428,26 @@ PYTHON
   expect_failure scan_cut_view "chain chain_2 reaches 0 scan inputs" check-views VIEWS_DIR="$build/views_scan_cut"
 fi
 
+# COMPACT DERIVATIVE
+# The derivative's outline rules refuse the 1.0 outline, whose floorplan starts at 56%.
+expect_command_failure compact_outline_on_release "does not round to 70%" \
+  python3 scripts/check_floorplan.py "$flow/place.def" --scandef "$flow/p3p_ransac.scandef" \
+  --settings flow/compact/settings.tcl --outline compact --floorplan "$flow/floorplan.def"
+
+# A cell with no LEF size cannot be counted in the area budget.
+sed 's/ SDFHx1_ASAP7_75t_L / SDFHx9_ASAP7_75t_L /' "$flow/floorplan.def" > "$build/unknown_cell.def"
+expect_command_failure unit_area_unknown_cell "FAIL no LEF size for SDFHx9_ASAP7_75t_L" \
+  python3 scripts/unit_area.py "$build/unknown_cell.def" \
+  --lef "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef"
+
+# A 1.0 DEF that differs by one placement is not the signed-off database.
+sed '0,/ PLACED ( \([0-9]*\) / s// PLACED ( 1\1 /' "$flow/final.def" > "$build/changed_final.def"
+expect_failure def_digest_changed "FAIL 1.0 final DEF" def-digest-check DIGEST_DEF="$build/changed_final.def"
+
+# The SRAM input report needs its database.
+expect_failure sram_hold_no_database "cannot read the database" compact-sram-hold-one \
+  SRAM_HOLD_TEST_DB="$build/missing.odb"
+
 if [ ${#failures[@]} -gt 0 ]; then
   echo "check tests failed: ${failures[*]}"
   exit 1

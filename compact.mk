@@ -1,0 +1,196 @@
+# COMPACT DERIVATIVE (RELEASE 2.0)
+# The 1.1 function laid out again at 70% starting utilization. Its netlist is the 1.1
+# RTL synthesized with the 1.0 script, which the ECO builds too. The floorplan, macro,
+# pin, region and placement scripts are its own, under flow/compact. The clock tree,
+# routing and finishing stages are the 1.0 scripts, run in the derivative's folder.
+
+COMPACT_DIR ?= build/compact
+COMPACT_BACK = $(COMPACT_DIR)/back
+COMPACT_NETLIST = $(ECO_NETLIST)
+COMPACT_RUN = FLOW_DIR=$(COMPACT_DIR) BACK_DIR=$(COMPACT_BACK) FLOW_NETLIST=$(COMPACT_NETLIST) $(PNR_RUN)
+COMPACT_SCRIPTS = flow/compact/settings.tcl flow/settings.tcl
+
+.PHONY: compact-floorplan compact-place compact-cts compact-route compact-final compact-gds
+
+compact-floorplan: $(COMPACT_DIR)/floorplan.odb
+compact-place: $(COMPACT_DIR)/place.odb
+compact-cts: $(COMPACT_DIR)/cts.odb
+compact-route: $(COMPACT_DIR)/route.odb
+compact-final: $(COMPACT_DIR)/final.odb
+compact-gds: $(COMPACT_DIR)/final.gds
+
+$(call sums,$(COMPACT_DIR)/floorplan.odb): $(COMPACT_DIR)/floorplan.odb
+$(call sums,$(COMPACT_DIR)/place.odb): $(COMPACT_DIR)/place.odb
+$(call sums,$(COMPACT_DIR)/cts.odb): $(COMPACT_DIR)/cts.odb
+$(call sums,$(COMPACT_DIR)/route.odb): $(COMPACT_DIR)/route.odb
+$(call sums,$(COMPACT_DIR)/final.odb): $(COMPACT_DIR)/final.odb
+
+$(COMPACT_DIR)/floorplan.odb: $(call sums,$(COMPACT_NETLIST) $(FLOW_SDC) $(COMPACT_SCRIPTS) flow/read_design.tcl \
+                                flow/compact/floorplan.tcl flow/compact/macros.tcl flow/compact/pins.tcl \
+                                flow/compact/regions.tcl flow/pdn.tcl flow/scan_lib.tcl flow/scan_swap.tcl) $(FLOW_LIBS)
+	mkdir -p $(COMPACT_BACK)
+	$(COMPACT_RUN) flow/compact/floorplan.tcl > $(COMPACT_DIR)/floorplan.log 2>&1 || (tail -20 $(COMPACT_DIR)/floorplan.log; exit 1)
+	$(PNR_LOG_CHECK) $(COMPACT_DIR)/floorplan.log
+
+$(COMPACT_DIR)/place.odb: $(call sums,$(COMPACT_DIR)/floorplan.odb $(COMPACT_SCRIPTS) flow/compact/place.tcl flow/scan_stitch.tcl)
+	$(COMPACT_RUN) flow/compact/place.tcl > $(COMPACT_DIR)/place.log 2>&1 || (tail -20 $(COMPACT_DIR)/place.log; exit 1)
+	$(PNR_LOG_CHECK) $(COMPACT_DIR)/place.log
+
+$(COMPACT_DIR)/cts.odb: $(call sums,$(COMPACT_DIR)/place.odb $(SHIFT_SDC) flow/cts.tcl flow/scan_lib.tcl $(BACK_SCRIPTS)) $(BACK_LIBS)
+	$(COMPACT_RUN) flow/cts.tcl > $(COMPACT_DIR)/cts.log 2>&1 || (tail -20 $(COMPACT_DIR)/cts.log; exit 1)
+	$(PNR_LOG_CHECK) $(COMPACT_DIR)/cts.log
+
+# The shared routing stage writes route.odb, which is kept as detail_route.odb. The
+# repair stage mends what routing leaves over an electrical limit and writes the
+# route.odb that finishing reads.
+$(call sums,$(COMPACT_DIR)/detail_route.odb): $(COMPACT_DIR)/detail_route.odb
+
+$(COMPACT_DIR)/detail_route.odb: $(call sums,$(COMPACT_DIR)/cts.odb flow/route.tcl $(BACK_SCRIPTS)) $(BACK_LIBS)
+	$(COMPACT_RUN) flow/route.tcl > $(COMPACT_DIR)/route.log 2>&1 || (tail -20 $(COMPACT_DIR)/route.log; exit 1)
+	$(PNR_LOG_CHECK) $(COMPACT_DIR)/route.log
+	mv $(COMPACT_DIR)/route.odb $@
+
+$(COMPACT_DIR)/route.odb: $(call sums,$(COMPACT_DIR)/detail_route.odb flow/compact/repair.tcl $(COMPACT_SCRIPTS) $(BACK_SCRIPTS)) $(BACK_LIBS)
+	$(COMPACT_RUN) flow/compact/repair.tcl > $(COMPACT_DIR)/repair.log 2>&1 || (tail -20 $(COMPACT_DIR)/repair.log; exit 1)
+	$(PNR_LOG_CHECK) $(COMPACT_DIR)/repair.log
+
+$(COMPACT_DIR)/final.odb: $(call sums,$(COMPACT_DIR)/route.odb flow/finish.tcl $(BACK_SCRIPTS)) $(BACK_LIBS)
+	$(COMPACT_RUN) flow/finish.tcl > $(COMPACT_DIR)/finish.log 2>&1 || (tail -20 $(COMPACT_DIR)/finish.log; exit 1)
+	$(PNR_LOG_CHECK) $(COMPACT_DIR)/finish.log
+
+$(COMPACT_DIR)/final.def $(COMPACT_DIR)/final.v $(COMPACT_DIR)/p3p_ransac.scandef: $(COMPACT_DIR)/final.odb ;
+$(COMPACT_DIR)/place.def: $(COMPACT_DIR)/place.odb ;
+
+$(COMPACT_DIR)/final.gds: $(call sums,$(COMPACT_DIR)/final.odb flow/gds.py)
+	$(call gds_merge,$(COMPACT_DIR))
+
+# FLOORPLAN AND SCAN TARGETS OF THE DERIVATIVE
+COMPACT_CELL_LEFS = $(filter-out %tech_1x_201209.lef,$(FLOW_LEFS))
+
+.PHONY: compact-check-floorplan compact-early compact-unit-area
+compact-check-floorplan: $(COMPACT_DIR)/place.odb
+	$(PYTHON) scripts/check_floorplan.py $(COMPACT_DIR)/place.def --scandef $(COMPACT_DIR)/p3p_ransac.scandef \
+	  --settings flow/compact/settings.tcl --outline compact --floorplan $(COMPACT_DIR)/floorplan.def \
+	  $(addprefix --lef ,$(COMPACT_CELL_LEFS))
+
+# Cell area by unit on the floorplan, for the area budget of the plan.
+compact-unit-area: $(COMPACT_DIR)/floorplan.odb
+	$(PYTHON) scripts/unit_area.py $(COMPACT_DIR)/floorplan.def $(addprefix --lef ,$(COMPACT_CELL_LEFS))
+
+COMPACT_SIGNOFF_CONFIG = signoff/p3p_ransac_compact.toml
+COMPACT_SIGNOFF_DIR = build/signoff/p3p_ransac_compact
+COMPACT_SIGNOFF_FLAGS ?=
+COMPACT_CHECKS = $(COMPACT_DIR)/checks
+
+compact-early: $(COMPACT_DIR)/place.odb
+	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D eco=$(ECO_DIR) -D compact=$(COMPACT_DIR) \
+	  --early $(COMPACT_DIR)/place.def --out build/signoff/compact_early
+
+# SIGN-OFF OF THE DERIVATIVE
+# The 1.0 targets serve the derivative with its own files, taken as they are (make -o)
+# so that no 1.0 rule rebuilds them in its folder.
+COMPACT_RESULTS = final.odb final.def final.v final.gds p3p_ransac.scandef route.odb detail_route.odb cts.odb \
+                  place.odb place.def floorplan.odb
+COMPACT_AS_FLOW = FLOW_DIR=$(COMPACT_DIR) LIB_DIR=$(LIB_DIR) BACK_DIR=$(COMPACT_CHECKS) FLOW_NETLIST=$(COMPACT_NETLIST) \
+                  $(addprefix -o $(COMPACT_DIR)/,$(COMPACT_RESULTS))
+
+.PHONY: compact-bench-check compact-signoff compact-checks compact-views compact-pin-table compact-pin-table-check \
+        compact-sram-hold
+
+compact-bench-check: $(ECO_STAMP)
+	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/compact_ci
+
+compact-signoff: $(COMPACT_DIR)/final.gds
+	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D eco=$(ECO_DIR) -D compact=$(COMPACT_DIR) \
+	  $(COMPACT_SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_DIR)
+	$(MAKE) compact-checks compact-views
+
+compact-pin-table: $(COMPACT_DIR)/final.def
+	$(PYTHON) scripts/pin_table.py $(COMPACT_DIR)/final.def --output doc/pins_compact.rst
+
+compact-pin-table-check: $(COMPACT_DIR)/final.def
+	$(PYTHON) scripts/pin_table.py $(COMPACT_DIR)/final.def --check doc/pins_compact.rst
+
+# SRAM inputs at ff: each macro's clock lead against its floor and the hold slack of
+# its inputs, on the tree stage before and after hold repair and on the routed layout.
+SRAM_HOLD_RUN = BACK_CORNERS=ff FLOW_DIR=$(COMPACT_DIR) FLOW_NETLIST=$(COMPACT_NETLIST) $(PNR_RUN) scripts/sram_hold.tcl
+
+compact-sram-hold: $(COMPACT_DIR)/final.odb
+	mkdir -p $(COMPACT_CHECKS)
+	SRAM_HOLD_DB=$(COMPACT_DIR)/cts.odb SRAM_HOLD_UNREPAIRED=1 SRAM_HOLD_LABEL="tree stage, hold repair buffers taken off" \
+	  SRAM_HOLD_REPORT=$(COMPACT_CHECKS)/sram_hold_tree_unrepaired.txt $(SRAM_HOLD_RUN) > $(COMPACT_CHECKS)/sram_hold_1.log 2>&1; \
+	  status1=$$?; \
+	SRAM_HOLD_DB=$(COMPACT_DIR)/cts.odb SRAM_HOLD_LABEL="tree stage after hold repair" \
+	  SRAM_HOLD_REPORT=$(COMPACT_CHECKS)/sram_hold_tree.txt $(SRAM_HOLD_RUN) > $(COMPACT_CHECKS)/sram_hold_2.log 2>&1; \
+	  status2=$$?; \
+	SRAM_HOLD_DB=$(COMPACT_DIR)/final.odb SRAM_HOLD_SPEF=$(COMPACT_SIGNOFF_DIR)/parasitics/FF.spef \
+	  SRAM_HOLD_LABEL="routed, sign-off extraction" SRAM_HOLD_REPORT=$(COMPACT_CHECKS)/sram_hold_routed.txt \
+	  $(SRAM_HOLD_RUN) > $(COMPACT_CHECKS)/sram_hold_3.log 2>&1; status3=$$?; \
+	cat $(COMPACT_CHECKS)/sram_hold_tree_unrepaired.txt $(COMPACT_CHECKS)/sram_hold_tree.txt \
+	  $(COMPACT_CHECKS)/sram_hold_routed.txt; \
+	grep -h '^FAIL' $(COMPACT_CHECKS)/sram_hold_[123].log; \
+	[ $$status1 -eq 0 ] && [ $$status2 -eq 0 ] && [ $$status3 -eq 0 ]
+
+compact-checks: $(COMPACT_DIR)/final.odb
+	$(MAKE) compact-check-floorplan
+	$(MAKE) scan-shift SCAN_NETLIST=$(COMPACT_DIR)/final.v SCAN_DEF=$(COMPACT_DIR)/p3p_ransac.scandef \
+	  SCAN_DIR=$(COMPACT_CHECKS)/scan
+	$(MAKE) regfile-report REGFILE_DB=$(COMPACT_DIR)/final.odb REGFILE_PARASITICS=$(COMPACT_SIGNOFF_DIR)/parasitics \
+	  REGFILE_NETLIST=$(COMPACT_NETLIST) REGFILE_REPORT=$(COMPACT_CHECKS)/regfile_report.txt
+	$(MAKE) clock-tree-report CLOCK_TREE_DB=$(COMPACT_DIR)/final.odb \
+	  CLOCK_TREE_PARASITICS=$(COMPACT_SIGNOFF_DIR)/parasitics CLOCK_TREE_REPORT=$(COMPACT_CHECKS)/clock_tree_report.txt
+	$(MAKE) port-clock-report slvt-share $(COMPACT_AS_FLOW)
+	$(MAKE) compact-pin-table-check
+	$(MAKE) worst-paths WORST_PATHS_DB=$(COMPACT_DIR)/final.odb WORST_PATHS_PARASITICS=$(COMPACT_SIGNOFF_DIR)/parasitics \
+	  WORST_PATHS_REPORT=$(COMPACT_CHECKS)/worst_paths.txt
+	$(MAKE) compact-sram-hold
+	$(PYTHON) scripts/eco_compare.py --new-layout $(ECO_SIGNOFF_DIR) $(COMPACT_SIGNOFF_DIR) > $(COMPACT_CHECKS)/compare.rst; \
+	  status=$$?; cat $(COMPACT_CHECKS)/compare.rst; exit $$status
+
+compact-views: $(COMPACT_DIR)/final.odb
+	$(MAKE) views $(COMPACT_AS_FLOW) VIEWS_SIGNOFF=$(COMPACT_SIGNOFF_DIR) REGFILE_REPORT=$(COMPACT_CHECKS)/regfile_report.txt
+	$(PYTHON) scripts/compare_boundary.py $(ECO_DIR)/views_check $(COMPACT_DIR)/views_check \
+	  > $(COMPACT_CHECKS)/boundary_compare.txt; status=$$?; cat $(COMPACT_CHECKS)/boundary_compare.txt; exit $$status
+
+# RELEASE 1.0 DATABASE
+# The ECO starts from the 1.0 database, so each rebuild of it must equal the one that
+# was signed off. runs/final_def_digest.txt holds the digest of its final DEF from a
+# clean build, written by make def-digest.
+.PHONY: def-digest def-digest-check
+def-digest: $(FLOW_DIR)/final.def
+	printf '%s\n' "# Generated by make def-digest from a clean build of the 1.0 flow; make def-digest-check compares each rebuild." \
+	  "$$(sha256sum < $(FLOW_DIR)/final.def | cut -d' ' -f1)  final.def" > runs/final_def_digest.txt
+
+DIGEST_DEF ?= $(FLOW_DIR)/final.def
+
+def-digest-check: $(DIGEST_DEF)
+	@digest=$$(sha256sum < $(DIGEST_DEF) | cut -d' ' -f1); \
+	committed=$$(grep -v '^#' runs/final_def_digest.txt | cut -d' ' -f1); \
+	if [ -n "$$committed" ] && [ "$$digest" = "$$committed" ]; then echo "PASS 1.0 final DEF equals the committed digest $$digest"; \
+	else echo "FAIL 1.0 final DEF $$digest, committed digest '$$committed'"; exit 1; fi
+
+# EQUIVALENCE OF THE PLACED NETLIST
+# The 1.0 target, with the 1.1 RTL and the hints of its synthesis.
+.PHONY: compact-equiv
+compact-equiv: $(COMPACT_DIR)/place.odb
+	$(MAKE) equiv FLOW_DIR=$(COMPACT_DIR) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_HINTS=$(realpath $(ECO_DIR))/synth/stages \
+	  -o $(COMPACT_DIR)/place.odb
+
+# One run of the SRAM input report, for the script tests.
+.PHONY: compact-sram-hold-one
+compact-sram-hold-one:
+	SRAM_HOLD_DB=$(SRAM_HOLD_TEST_DB) SRAM_HOLD_LABEL=test SRAM_HOLD_REPORT=$(COMPACT_CHECKS)/sram_hold_test.txt $(SRAM_HOLD_RUN)
+
+# EARLY STATIC IR DROP OF THE DENSER LAYOUT
+.PHONY: compact-early-ir
+compact-early-ir: $(COMPACT_DIR)/place.odb
+	$(COMPACT_RUN) flow/early_ir.tcl > $(COMPACT_DIR)/early_ir.log 2>&1 || (tail -20 $(COMPACT_DIR)/early_ir.log; exit 1)
+	$(PNR_IR_SUMMARY) $(COMPACT_DIR)/early_ir.log | tee $(COMPACT_DIR)/early_ir.txt
+
+# LAYOUT PICTURE
+.PHONY: compact-picture
+compact-picture: $(COMPACT_DIR)/final.odb
+	mkdir -p $(COMPACT_CHECKS)
+	FLOW_DIR=$(COMPACT_DIR) PICTURE=$(COMPACT_CHECKS)/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/compact/picture.tcl > $(COMPACT_CHECKS)/picture.log 2>&1
+	test -s $(COMPACT_CHECKS)/layout.png
