@@ -173,7 +173,7 @@ def-digest-check: $(DIGEST_DEF)
 # The 1.0 target, with the 1.1 RTL and the hints of its synthesis.
 .PHONY: compact-equiv
 compact-equiv: $(COMPACT_DIR)/place.odb
-	$(MAKE) equiv FLOW_DIR=$(COMPACT_DIR) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_HINTS=$(realpath $(ECO_DIR))/synth/stages \
+	$(MAKE) equiv FLOW_DIR=$(COMPACT_DIR) LIB_DIR=$(LIB_DIR) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_HINTS=$(realpath $(ECO_DIR))/synth/stages \
 	  -o $(COMPACT_DIR)/place.odb
 
 # One run of the SRAM input report, for the script tests.
