@@ -87,6 +87,8 @@ compact-early: $(COMPACT_DIR)/place.odb
 	  --early $(COMPACT_DIR)/place.def --out build/signoff/compact_early
 
 # SIGN-OFF OF THE DERIVATIVE
+# The own checks and the views are made with -k, so that a check listed in
+# signoff/pending does not keep the others from running; make still fails on it.
 # The 1.0 targets serve the derivative with its own files, taken as they are (make -o)
 # so that no 1.0 rule rebuilds them in its folder.
 COMPACT_RESULTS = final.odb final.def final.v final.gds p3p_ransac.scandef route.odb detail_route.odb cts.odb \
@@ -103,7 +105,7 @@ compact-bench-check: $(ECO_STAMP)
 compact-signoff: $(COMPACT_DIR)/final.gds
 	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D eco=$(ECO_DIR) -D compact=$(COMPACT_DIR) \
 	  $(COMPACT_SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_DIR)
-	$(MAKE) compact-checks compact-views
+	$(MAKE) -k compact-checks compact-views
 
 compact-pin-table: $(COMPACT_DIR)/final.def
 	$(PYTHON) scripts/pin_table.py $(COMPACT_DIR)/final.def --output doc/pins_compact.rst
@@ -143,9 +145,9 @@ compact-checks: $(COMPACT_DIR)/final.odb
 	$(MAKE) compact-pin-table-check
 	$(MAKE) worst-paths WORST_PATHS_DB=$(COMPACT_DIR)/final.odb WORST_PATHS_PARASITICS=$(COMPACT_SIGNOFF_DIR)/parasitics \
 	  WORST_PATHS_REPORT=$(COMPACT_CHECKS)/worst_paths.txt
-	$(MAKE) compact-sram-hold
 	$(PYTHON) scripts/eco_compare.py --new-layout $(ECO_SIGNOFF_DIR) $(COMPACT_SIGNOFF_DIR) > $(COMPACT_CHECKS)/compare.rst; \
 	  status=$$?; cat $(COMPACT_CHECKS)/compare.rst; exit $$status
+	$(MAKE) compact-sram-hold
 
 compact-views: $(COMPACT_DIR)/final.odb
 	$(MAKE) views $(COMPACT_AS_FLOW) VIEWS_SIGNOFF=$(COMPACT_SIGNOFF_DIR) REGFILE_REPORT=$(COMPACT_CHECKS)/regfile_report.txt
