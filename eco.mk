@@ -146,3 +146,15 @@ $(ECO_DIR)/eco_cells.png: $(call sums,$(ECO_DIR)/final.odb flow/eco_picture.tcl)
 .PHONY: eco-register-mutants
 eco-register-mutants: $(ECO_STAMP)
 	signoff run signoff/p3p_ransac_eco_mutants.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/eco_register_mutants
+
+# UNIT BENCHES ON THE 1.1 RTL
+# The unit benches are those of 1.0, run here on the patched copy. The AHB slave's
+# bench expects the 1.0 map at 0x034, and the register block's bench does not connect
+# the new input, so this target fails; it is not part of make check.
+.PHONY: eco-unit-test
+eco-unit-test: $(ECO_STAMP)
+	rm -rf $(ECO_DIR)/unit && mkdir -p $(ECO_DIR)/unit/tests
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_DIR)/unit/
+	cp -r tests/unit tests/cases $(ECO_DIR)/unit/tests/
+	cd $(ECO_DIR)/unit && { bash tests/unit/run_io.sh; io=$$?; bash tests/unit/run_ctl.sh; ctl=$$?; \
+	  [ $$io -eq 0 ] && [ $$ctl -eq 0 ]; }
