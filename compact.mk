@@ -196,3 +196,18 @@ compact-picture: $(COMPACT_DIR)/final.odb
 	FLOW_DIR=$(COMPACT_DIR) PICTURE=$(COMPACT_CHECKS)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/compact/picture.tcl > $(COMPACT_CHECKS)/picture.log 2>&1
 	test -s $(COMPACT_CHECKS)/layout.png
+
+# DENSITY AND CONGESTION MAPS OF THE EAST REGION
+# The layout tool's database is written as DEF, and OpenROAD's viewer draws the
+# placement density and, after a global route of its own with the route stage's
+# settings, the routing congestion. The five worst tiles of each map are listed.
+COMPACT_EAST = --x-min 98.31 --x-max 170.586
+
+.PHONY: compact-maps
+compact-maps: $(COMPACT_DIR)/route.odb
+	$(COMPACT_RUN) flow/compact/global_route_def.tcl > $(COMPACT_BACK)/global_route_def.log 2>&1 || \
+	  (tail -20 $(COMPACT_BACK)/global_route_def.log; exit 1)
+	FLOW_DIR=$(COMPACT_DIR) QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) openroad -gui -no_init -exit \
+	  flow/compact/maps.tcl > $(COMPACT_BACK)/maps.log 2>&1 || (tail -20 $(COMPACT_BACK)/maps.log; exit 1)
+	$(PYTHON) scripts/heatmap_tiles.py $(COMPACT_BACK)/density.csv $(COMPACT_EAST)
+	$(PYTHON) scripts/heatmap_tiles.py $(COMPACT_BACK)/congestion.csv $(COMPACT_EAST)

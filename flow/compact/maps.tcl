@@ -7,14 +7,16 @@ foreach lef $env(FLOW_LEFS) { read_lef $lef }
 read_def $back_dir/global_route.def
 
 # GLOBAL ROUTE
-# The database keeps no routing guides, so the router is run again with the route
-# stage's layers and adjustment. Overflow is allowed because a congested result is
-# what the map has to show.
+# The DEF carries no routing guides, so the design is routed again with the route
+# stage's layers and adjustment. Without timing data the router finds no clock nets
+# and routes them on the signal layers too. Overflow is allowed because the map has
+# to show it, and the rip-up rounds are capped at 10 so that the run takes minutes
+# rather than an hour.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -allow_congestion
+global_route -allow_congestion -congestion_iterations 10
 
 # OUTPUTS
 set outputs {east_density.png east_congestion.png density.csv congestion.csv}
