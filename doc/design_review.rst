@@ -262,3 +262,110 @@ listing, with no simulation. The findings:
      - The sequencer leaves the kernel on a reject, so no request of the
        rejected pose is sent. The specification now names requests.
      - generator proof of the reject switch at every residue
+
+Compact derivative
+==================
+
+The plan of the compact derivative (release 2.0) was reviewed by reading it
+against the budgets: area and geometry, utilization arithmetic, congestion,
+timing and hold, IR drop, the locked limits and the mechanics of the flow.
+D1 to D5 are its findings. D6 to D9 are risks found while the derivative was
+laid out, each with the run that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 25 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - A die goal of 22,800 um2 sat 42 um2 above the planned die. With S one
+       part in a thousand above the estimate the core rounds up to 484 rows
+       and the die passes the goal, and resynthesis of the 1.1 RTL had
+       already moved the cell count by about 1%.
+     - The goal is at most 23,000 um2. S is measured on the 1.1 scan netlist
+       (6,341.5 um2) and the outline fixed from it on the grid: 169.506 x
+       130.41 um, 69.99%, die 22,757.8 um2. The floorplan script and the
+       floorplan check hold 70% after rounding and an aspect of 1.25 to 1.35.
+     - ``make compact-check-floorplan``, seen failing on the 1.0 outline
+       (``tests/scripts/run.sh``); the die goal in run r15
+   * - D2
+     - serious
+     - With four 126 um columns in a 130.4 um core the strip that held the
+       AHB slave, the crossing, ``cfg_regs`` and the 1.1 cells shrinks to
+       4 um, and the east region's cells go from 42% to over 70%, pushing
+       lane and sequencer logic into the bank channels.
+     - An area budget by region and unit in the plan (section Compact
+       derivative): the fabric units as a strip along the north of the east
+       region, the sampler and the stream slice in the channels, the
+       register-file box at 55% and a placement density of 0.70. The first
+       region plan put the fabric units in the east channel and failed
+       global routing on the nets across the east bank column.
+     - placement and global route of r15; density and congestion maps of the
+       east region; the register-file report against 1.1 (+183.7 ps and 7.9%
+       wire against +164.1 ps and 5.9%)
+   * - D3
+     - serious
+     - The 1.0 rule for the SRAM clock lead derated only the flop's branch and
+       measured the lead against the register mean. With the SRAM's branch D
+       derated late, ``0.95 (D + L) + 27.4 >= 1.05 D + 58`` asks about 40 ps,
+       and hold sees each macro's own input flops.
+     - The floor ``(0.10 D + 30.6) / 0.95`` is set per macro and read against
+       its earliest input flop, with the SRAM input hold slack at FF, on the
+       tree stage with and without the repair buffers and on the routed
+       layout.
+     - ``make compact-sram-hold``: routed, every macro meets its floor; at the
+       tree stage bank 0's bearing bank misses it (34.0 against 44.9 ps) with
+       +31.8 ps of hold slack, listed in ``signoff/pending``
+   * - D4
+     - serious
+     - Building both outlines with the same stage scripts means editing 1.0's
+       scripts, and the record's 2% would let 23 ps of slack move unseen.
+     - The 1.0 scripts are unchanged. The derivative has its own floorplan,
+       macro, pin, region, placement and repair scripts and shares the tree,
+       routing and finishing stages. A digest of the 1.0 final DEF is
+       committed and compared at every ``make signoff``.
+     - ``make def-digest-check`` (seen failing on a DEF with one cell moved);
+       1.0 and 1.1 sign-offs with their records compared in run r16
+   * - D5
+     - moderate
+     - The 1.0 limits budget ``ahb_*`` only, and ``hresetn`` is held to
+       1,250 ps only by the project's own configuration.
+     - The derivative's locked limits put ``hresetn`` in the AHB entry, and
+       its configuration sets no budget of its own for it.
+     - sign-off timing of the derivative (AHB interface, hold +10.6 ps and
+       setup +870.3 ps in r15)
+   * - D6
+     - serious
+     - Hold repair builds the scan enable's buffer tree in shift mode, where
+       ``scan_en`` is held by case analysis, so no stage sees its slew. One
+       INVx1 drove six buffers at 351 ps against 320 ps at SS.
+     - The derivative's repair stage lifts the case analysis and mends slew on
+       the routed, extracted database.
+     - sign-off electrical check in r15
+   * - D7
+     - serious
+     - The tree builder clustered one leaf across the east bank column, and
+       15 register clock pins read 74 ps at TT against 60 ps. A larger leaf
+       buffer left 68 ps.
+     - The repair stage gives sinks more than 15 um from their leaf buffer a
+       buffer of their own and repairs hold again (95 buffers).
+     - sign-off clocks check in r15
+   * - D8
+     - moderate
+     - The register skew of ``clk`` grew from 30 to 70 ps at SS in the denser
+       layout, and setup fell from +66.9 to +35.3 ps.
+     - None yet: the 1.0 tree script is shared. A tree built with the regions
+       in view is the next step before any further shrink.
+     - clock-tree report and worst paths of r15
+   * - D9
+     - moderate
+     - The early IR estimate with probabilistic activities reads 4.18% on VDD
+       for the placed derivative (2.79% for 1.0 with the same script).
+     - The grid is kept: sign-off reads 1.27% at the workload's power. The
+       early figure is listed as an open item.
+     - early IR run and sign-off IR check of r15

@@ -60,6 +60,45 @@ The AHB budgets still hold (sign-off of r13: setup +889.8 ps at SS, hold
 the AHB port from the 1.0 models must take up the 1.1 models before its own
 sign-off.
 
+Release 2.0, the compact derivative
+===================================
+
+Release 2.0 is the 1.1 function in a die of 171.666 x 132.57 um (22,758 um2),
+20% smaller than 1.1's, laid out again at 70% starting utilization. 1.1 stays
+the macro at the specification's 56% outline; 2.0 departs from it on purpose,
+for die cost, and is signed off against its own locked limits. The 2.0 views
+are built from its database into ``build/compact/views`` by ``make
+compact-views`` and checked as those of 1.0.
+
+What stays:
+
+- Function, register map (with FRAME_SIZE at 0x034), the interface
+  specification and the testbench are those of 1.1.
+- Port names, widths, edges and pin order are those of 1.1: match stream
+  west on M6, pose stream and ``irq`` east on M4, clocks, resets and AHB
+  north on M5, test south on M5. Supplies are on M9 straps in VDD and VSS
+  pairs at a 20 um pitch.
+- Every timing target of 1.0 holds, with ``hresetn`` in the AHB budget.
+
+What changes:
+
+- Outline and pin coordinates. The pins follow the new outline, and the AHB
+  pins sit over the east part of the north edge, from 6 um east of the die's
+  middle. The generated pin table of 2.0 is below, after the 1.1 table, and
+  ``make compact-pin-table-check`` holds it to the routed DEF.
+- Timing at the boundary. The slacks of r15 against r13 are: match stream
+  setup +152.3 ps (+130.5 in 1.1) and hold +12.2 ps (+22.8), pose stream
+  +350.5 ps (+330.7) and +13.4 ps (+43.3), AHB +870.3 ps (+889.8) and
+  +10.6 ps (+9.8). The clock tree is longer: ``clk`` insertion at SS is
+  282.3 ps mean (239.4 in 1.1), 238.3 ps from the bare clock pin (197.7),
+  with a register skew of 70.2 ps (30.5). An SoC that balanced its tree to
+  the 1.1 models must take up the 2.0 models. The boundary comparison of the
+  2.0 models with 1.1's is made by ``make compact-views`` in a whole run.
+- Power at the workload is 56.39 mW (55.84 in 1.1), in 20% less area. The
+  static drop read by sign-off is 1.27% (1.10% in 1.1).
+- The scan chains keep their ports and are stitched again by location: 947
+  to 949 flops on each ``clk`` chain and 100 on ``hclk``.
+
 Views
 =====
 
@@ -163,6 +202,11 @@ The pin table below was generated from the routed DEF of run r08 by
 matches the DEF. Pin capacitances and drive are in the timing models.
 
 .. include:: pins.rst
+
+The pin table of release 2.0, generated in the same way from the routed DEF of
+run r15:
+
+.. include:: pins_compact.rst
 
 Power
 =====

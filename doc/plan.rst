@@ -433,6 +433,148 @@ The M8 and M9 straps are 1.6 um wide at a 20 um pitch, in VDD and VSS pairs.
 The early estimate on the placed design is then 1.82% on VDD and 1.98% on VSS,
 and the sign-off run reads the drop at the workload's power.
 
+Compact derivative
+==================
+
+Release 2.0 is the 1.1 function laid out again in a die about 20% smaller, for
+die cost. It departs on purpose from the 56% starting utilization that the
+specification sets for this macro: 1.1 stays the macro at the specification's
+outline, and 2.0 is a derivative with its own locked limits (the 1.0 limits
+with ``hresetn`` in the AHB budget and a die of at most 23,000 um2). The RTL,
+bench, ports, pin order, edges and every timing target are those of 1.1. The
+1.0 flow scripts stay as they are, and the derivative has its own floorplan,
+macro, pin, region, placement and repair scripts under ``flow/compact``. The
+clock-tree, routing and finishing stages are the 1.0 scripts.
+
+Outline
+-------
+
+The scan netlist of the 1.1 RTL holds S = 6,341.5 um2 of cells (each flop at
+its scan twin's area) and the SRAMs M = 9,129.1 um2.
+
+=================  ===================================  ===========
+Item               Calculation                          Value
+=================  ===================================  ===========
+core area          (6,341.5 + 9,129.1) / 0.70           22,100.9 um2
+width, height      sqrt(1.3 A), sqrt(A / 1.3)           169.50, 130.39 um
+on the grid        3,139 sites of 0.054, 483 rows       169.506 x 130.41 um
+utilization        15,470.6 / 22,105.3                  69.99%
+aspect             169.506 / 130.41                     1.300
+die                171.666 x 132.57 (1.08 um margin)    22,757.8 um2
+=================  ===================================  ===========
+
+The die is 242 um2 under the 23,000 um2 goal, which is about 1% of S. The
+floorplan script measures S again and stops if the starting utilization no
+longer rounds to 70% or the aspect leaves 1.25 to 1.35.
+
+Macros and channels
+-------------------
+
+A column of point bank over bearing bank is 126 um tall and still fits the
+130.4 um core, so the eight banks keep the four columns of 1.0 on the south
+edge, with the same channels of 15.12 um between facing columns and the same
+pin edges. The bank block is 97.2 um wide, and 4.29 um of rows remain above it.
+Those rows run the full width of the core, so they get taps at the tap distance
+like any row, and they hold cells (about 60% at placement). The hypothesis RAM
+stays at the north-east corner with its pins toward the sequencer. The east
+region, from the banks to the east edge, is 72.3 um wide.
+
+Area budget
+-----------
+
+The budget comes from the floorplan of the 1.1 netlist (``make
+compact-unit-area``). Synthesis names only the registers and the register
+file's cells, so each other gate is counted with the unit that most of its
+loads belong to.
+
+=========================================  ===========  ==================  ==============
+Unit                                       Cells, um2   Region              Region, um2
+=========================================  ===========  ==================  ==============
+``regfile``                                1,321        register-file box   2,375
+three ``fma_lane``                         1,902        east region
+``sequencer``                              814          east region
+``fdivsqrt``, ``fcmp``                     420          east region
+``hyp_store``, ``pose_emit``, ``sprt``     264          east region
+``ahb_slave``, ``cdc_handshake``,          397          fabric strip        735
+``cfg_regs``
+``prosac_sampler``                         343          east channel
+``corr_store`` (bank flops, load port)     763          channels, east
+``match_ingest``                           116          west channel
+total                                      6,341
+=========================================  ===========  ==================  ==============
+
+The east region holds 8,719 um2 of rows beside the hypothesis RAM, and the
+two channels 1,974 um2 each. With the sampler in the east channel and the
+fabric strip along the north edge, the east region takes about 5,400 um2 of
+cells at placement, 62%, and the channels the rest. The placement density is
+set to 0.70, the starting utilization, so that the east region can reach its
+share without pushing lane or sequencer cells over the bank column. The
+register-file box is sized from its flops' area with the 1.0 logic factor of
+3.5 and a cap of 55%, 15 points under the placement density as 1.0 kept it:
+``sqrt(373.2 x 3.5 / 0.55)`` = 48.7 um on a side, at the centre of the east
+region, so that the lanes, ``fdivsqrt``, ``fcmp`` and the load port gather
+around it as in 1.0, the load port on the west side toward the channels. The
+operand buses are left to the router on M2 to M7. Only M6 (and M5 and M7
+across it) passes over a bank column, because the macros block M1 to M4, so
+every net between the channels and the east region crosses on those layers.
+
+The region plan was judged at placement and global route:
+
+- With the fabric units in the north of the east channel, 1,643 nets crossed
+  the east bank column at placement, 868 of them from the fabric units, against
+  1,539 tracks across it, and global routing failed with 15% of the die over
+  capacity. The fabric units then moved to the strip along the north edge of
+  the east region, and the sampler, with 309 nets to other units, took their
+  place. 774 nets cross the column now, and global routing leaves no edge over
+  its full capacity.
+- Holding each bank's flops in the channel that its pins face, as in 1.0, sent
+  3,550 nets across the east column, because the load port's logic stays in
+  the east. Left to the placer, the flops of banks 0 and 1 join those of banks 2
+  and 3 in the east channel, next to the load port, and the west channel holds
+  the stream slice. The SRAM read paths keep over 700 ps of slack, so the
+  longer wire from the west banks costs nothing.
+
+Clocking and hold
+-----------------
+
+The 1.0 rule for the SRAM clock lead derated only the flop's branch. With the
+SRAM's own branch D derated late and the flop's branch ``D + L`` early, hold at
+an SRAM input needs
+
+``0.95 (D + L) + 27.4 >= 1.05 D + 58``, so ``L >= (0.10 D + 30.6) / 0.95``
+
+for each macro, against the earliest of its own input flops rather than the
+mean of the registers. D from the clock port is 85 to 121 ps at FF in this
+layout, which gives floors of 41 to 45 ps. ``make compact-sram-hold`` reads D,
+L, the floor and the hold slack of each macro's inputs at FF on the tree
+stage's database, with and without the hold repair buffers in front of the
+SRAM inputs, and on the routed layout with the sign-off extraction.
+
+The shared clock-tree script builds the tree as in 1.0. In this layout one
+leaf's sinks lay on both sides of the east bank column and broke the clock slew
+limit, so the derivative's repair stage, after routing, gives the sinks of a leaf
+that lie more than 15 um from its buffer a buffer of their own, and repairs hold
+again. The register skew of ``clk`` is 70 ps at SS, against 30 ps in 1.1.
+
+The flow repairs hold to a margin of 10 ps (the 1.0 setting). The worst hold
+paths of 1.1 are scan links from QN to SI at +8 to +10 ps at FF. The margin
+covers the difference between the flow's parasitics and sign-off's extraction,
+which was under 2 ps on 1.0, and leaves the 4 to 6 ps by which hold inside a
+block read worse under flat timing at a top level.
+
+Power grid and scan
+-------------------
+
+The grid is the 1.0 grid. The same power in 80% of the core raises the average
+current density by 1.25, so the strap model above gives 10.6 x 1.25 = 13.3 mV,
+or 1.9%, before the run. The early IR run on the placed derivative, with the
+probabilistic activities, reads 4.18% on VDD and 2.98% on VSS, against 2.79%
+and 2.38% for 1.0 with the same script, so the early estimate exceeds the limit
+on VDD. Sign-off reads 1.27% (VSS) and 1.14% (VDD) at the workload's power of
+56.4 mW (run r15), so the grid is kept. The eight chains are
+stitched by location after the first placement, as in 1.0, and come out at
+947 to 949 flops on ``clk`` and 100 on ``hclk``.
+
 Targets
 =======
 

@@ -2,6 +2,43 @@
 p3p_ransac releases
 ==========================
 
+Release 2.0
+===========
+
+Release 2.0 is the compact derivative: the 1.1 function, bench and ports in a
+die of 22,758 um2 (171.666 x 132.57 um) at 70% starting utilization, 20%
+smaller than 1.1. It is signed off against its own locked limits
+(``signoff/p3p_ransac_compact.limits.toml``: the 1.0 limits with ``hresetn``
+in the AHB budget and a die of at most 23,000 um2). 1.1 stays the macro at
+the specification's 56% outline. The 1.0 scripts are unchanged, and each
+``make signoff`` compares the rebuilt 1.0 DEF with its committed digest.
+
+Run r15, on the session's build, gave SIGNOFF PASS on ``p3p_ransac_compact``
+(28 checks passed) and wrote its record (``runs/r15_compact.rst``). The
+release run r16 builds 1.0, 1.1 and 2.0 from a fresh clone of commit
+``43cc969`` with ``make signoff COMPACT_SIGNOFF_FLAGS=--release``; its result
+is in ``runs/r16_release.rst``.
+
+For the integrator
+------------------
+
+- New outline and pin coordinates; pin order, edges and layers as 1.1. The
+  integration notes give the 2.0 pin table.
+- New timing models: ``clk`` insertion 282.3 ps at SS (239.4 ps in 1.1).
+- Function and register map as 1.1.
+
+Open
+----
+
+- ``signoff/pending`` lists the SRAM lead of bank 0's bearing bank at the
+  clock-tree stage (34.0 ps against a floor of 44.9 ps; met once routed) and,
+  as before, the register-block mutant draw of 1.1.
+- The ``clk`` register skew is 70.2 ps at SS, and setup slack +35.3 ps
+  (+66.9 ps in 1.1).
+- The unit benches of the register block and the AHB slave are 1.0's: on the
+  1.1 RTL the AHB slave's bench fails twice at 0x034 and the register block's
+  bench does not build (``make eco-unit-test``).
+
 Release 1.1
 ===========
 

@@ -13,3 +13,4 @@ r11,e5f383c,signoff (whole; record compared),66.9,0,879.2,8.9 (FF),162 (global r
 r12,01d95ab (working tree),ECO signoff (whole; --record),66.9,0,889.8,8.4 (FF),ECO: incremental global route; detailed route 0 violations,0,6800.1,47753,first whole sign-off of the 1.1 ECO: SIGNOFF PASS (29 passed) with its record written; 183 cells added, 102 removed, 0 moved, 550 nets rerouted; own checks and views checks pass
 r13,880ae32,signoff (whole; 1.0 record compared and ECO --release),66.9,0,889.8,8.4 (FF),ECO: incremental global route; detailed route 0 violations,0,6800.1,47753,release 1.1 from a clean clone in 35 minutes: SIGNOFF PASS on 1.0 (29 passed; record 19 of 19) and on the ECO with --release (30 passed; record 19 of 19); own checks and views checks of both pass; ECO figures equal to r12
 r14,e3b4799,signoff (whole; 1.0 record compared and ECO --release),66.9,0,889.8,8.4 (FF),ECO: incremental global route; detailed route 0 violations,0,6800.1,47753,release 1.1 from a clean clone in 40 minutes with the second bench round: SIGNOFF PASS on 1.0 (29; record 19 of 19) and on the ECO with --release (30; record 19 of 19); figures equal to r13; register-block mutant draw open (24 of 30; signoff/pending)
+r15,ec7ea72 (record in 2776459),compact signoff (whole; --record),35.3,0,870.3,7.4 (FF),compact: global route 1907 tracks over the 25% derated capacity on 1845 edges and none over full capacity; detailed route clean,0,6871.4,48665,release 2.0 layout: SIGNOFF PASS (28 passed) with its record written; die 22758 um2 at 69.99% starting utilization; regfile read +183.7 ps 7.9% wire; clk skew 70.2 ps at SS; IR 1.27%; power 56.39 mW
