@@ -271,8 +271,8 @@ def check_netlist(path, top, ports, supplies):
 # SCAN CHAINS
 SCAN_FLOP = re.compile(r"^SDF")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
-BUFFER = re.compile(r"^(BUF|HB\dx|INV)")
-INVERTER = re.compile(r"^INV")
+BUFFER = re.compile(r"^(BUF|HB\dx|INV|CKINV)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 

@@ -8,8 +8,8 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift"))
 from make_bench import read_netlist, read_scandef  # noqa: E402
 
-BUFFER = re.compile(r"^(BUF|HB\dx|INV)")
-INVERTER = re.compile(r"^INV")
+BUFFER = re.compile(r"^(BUF|HB\dx|INV|CKINV)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
 OUTPUT_PINS = ("Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L")
