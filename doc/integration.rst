@@ -92,8 +92,12 @@ What changes:
   +10.6 ps (+9.8). The clock tree is longer: ``clk`` insertion at SS is
   282.3 ps mean (239.4 in 1.1), 238.3 ps from the bare clock pin (197.7),
   with a register skew of 70.2 ps (30.5). An SoC that balanced its tree to
-  the 1.1 models must take up the 2.0 models. The boundary comparison of the
-  2.0 models with 1.1's is made by ``make compact-views`` in a whole run.
+  the 1.1 models must take up the 2.0 models. At the models' conditions
+  (``scripts/compare_boundary.py`` on the views checks of r16, 2.0 less 1.1),
+  ``match_tready`` leaves 206 to 224 ps later at SS and 97 to 108 ps at FF,
+  the match data's input setup and hold move by up to 106 ps at SS, the
+  ``pose_tdata`` outputs by -20 to +83 ps, and the AHB figures by at most
+  49 ps. The full table is ``runs/r16_boundary_compare.txt``.
 - Power at the workload is 56.39 mW (55.84 in 1.1), in 20% less area. The
   static drop read by sign-off is 1.27% (1.10% in 1.1).
 - The scan chains keep their ports and are stitched again by location: 947

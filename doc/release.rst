@@ -13,18 +13,24 @@ in the AHB budget and a die of at most 23,000 um2). 1.1 stays the macro at
 the specification's 56% outline. The 1.0 scripts are unchanged, and each
 ``make signoff`` compares the rebuilt 1.0 DEF with its committed digest.
 
-Run r15, on the session's build, gave SIGNOFF PASS on ``p3p_ransac_compact``
-(28 checks passed) and wrote its record (``runs/r15_compact.rst``). The
-release run r16 builds 1.0, 1.1 and 2.0 from a fresh clone of commit
-``43cc969`` with ``make signoff COMPACT_SIGNOFF_FLAGS=--release``; its result
-is in ``runs/r16_release.rst``.
+Release 2.0 is commit ``43cc969``. Its release run r16 built 1.0, 1.1 and 2.0
+from a fresh clone with ``make signoff COMPACT_SIGNOFF_FLAGS=--release`` and
+gave SIGNOFF PASS on all three: 1.0 with its DEF digest and record compared,
+1.1 with its record compared, and 2.0 with the release bars and its record
+compared (``runs/r16_release.rst``). Run r15, on the session's build, wrote
+the record; its layout is byte for byte r16's (``runs/r15_compact.rst``). The
+2.0 views stopped at the chain table in r16 on a clock inverter in a scan
+link; commit ``4ada888`` fixed the walk, and the views rerun on r16's
+databases passed both checks.
 
 For the integrator
 ------------------
 
 - New outline and pin coordinates; pin order, edges and layers as 1.1. The
   integration notes give the 2.0 pin table.
-- New timing models: ``clk`` insertion 282.3 ps at SS (239.4 ps in 1.1).
+- New timing models: ``clk`` insertion 282.3 ps at SS (239.4 ps in 1.1), and
+  ``match_tready`` leaves up to 224 ps later at SS than in the 1.1 model
+  (``runs/r16_boundary_compare.txt``).
 - Function and register map as 1.1.
 
 Open

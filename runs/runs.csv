@@ -14,3 +14,4 @@ r12,01d95ab (working tree),ECO signoff (whole; --record),66.9,0,889.8,8.4 (FF),E
 r13,880ae32,signoff (whole; 1.0 record compared and ECO --release),66.9,0,889.8,8.4 (FF),ECO: incremental global route; detailed route 0 violations,0,6800.1,47753,release 1.1 from a clean clone in 35 minutes: SIGNOFF PASS on 1.0 (29 passed; record 19 of 19) and on the ECO with --release (30 passed; record 19 of 19); own checks and views checks of both pass; ECO figures equal to r12
 r14,e3b4799,signoff (whole; 1.0 record compared and ECO --release),66.9,0,889.8,8.4 (FF),ECO: incremental global route; detailed route 0 violations,0,6800.1,47753,release 1.1 from a clean clone in 40 minutes with the second bench round: SIGNOFF PASS on 1.0 (29; record 19 of 19) and on the ECO with --release (30; record 19 of 19); figures equal to r13; register-block mutant draw open (24 of 30; signoff/pending)
 r15,ec7ea72 (record in 2776459),compact signoff (whole; --record),35.3,0,870.3,7.4 (FF),compact: global route 1907 tracks over the 25% derated capacity on 1845 edges and none over full capacity; detailed route clean,0,6871.4,48665,release 2.0 layout: SIGNOFF PASS (28 passed) with its record written; die 22758 um2 at 69.99% starting utilization; regfile read +183.7 ps 7.9% wire; clk skew 70.2 ps at SS; IR 1.27%; power 56.39 mW
+r16,43cc969,signoff (whole; 1.0 and ECO records compared and compact --release),35.3,0,870.3,7.4 (FF),compact: as r15 (final DEF byte for byte equal),0,6871.4,48665,release 2.0 from a clean clone in 107 minutes: SIGNOFF PASS on 1.0 (29; DEF digest and record 19 of 19) and ECO (30; record 19 of 19) and compact with --release (29; record 19 of 19); compact SRAM lead floor open (pending); compact views failed at the chain table and passed when rerun at e2025dc

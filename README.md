@@ -24,12 +24,16 @@ locked limits. **1.1** (commit `e3b4799`) is the macro at the specification's 56
 outline, made as an ECO on **1.0** (commit `03a3c3d`); it adds the FRAME_SIZE register.
 The release note ([doc/release.rst](doc/release.rst)) keeps the history.
 
-Release 2.0 is being signed off by run r16, from a fresh clone of commit `43cc969`:
-`make signoff COMPACT_SIGNOFF_FLAGS=--release` builds and signs off 1.0 and 1.1 with
-their records compared, then 2.0 with the release bars. Its result is recorded in
-[runs/r16_release.rst](runs/r16_release.rst). Run r15 (session build of the same
-layout) gave **SIGNOFF PASS** on `p3p_ransac_compact` with 28 checks passed and wrote
-its record; the figures below come from r15 for 2.0 and from r13 for 1.1.
+Release 2.0 is commit `43cc969`. Its release run r16, from a fresh clone,
+`make signoff COMPACT_SIGNOFF_FLAGS=--release`, gave **SIGNOFF PASS** on all three
+levels: 1.0 with its DEF digest and record compared, 1.1 with its record compared, and
+2.0 with the release bars and its record compared (29 checks passed). The 2.0 layout
+of r16 is byte for byte that of run r15, whose figures are below
+([runs/r16_release.rst](runs/r16_release.rst), [runs/r15_compact.rst](runs/r15_compact.rst)).
+Two own steps of 2.0 failed in r16: the SRAM lead floor below (pending), and the views,
+which stopped at the chain table on a clock inverter in a scan link; commit `4ada888`
+fixed the walk, and the views rerun on r16's databases at `e2025dc` passed both checks.
+Later commits change documents, the density and congestion maps and the tool table.
 
 Open items, none of them judged by the sign-off verdict:
 
