@@ -50,7 +50,8 @@ $(COMPACT_DIR)/detail_route.odb: $(call sums,$(COMPACT_DIR)/cts.odb flow/route.t
 	$(PNR_LOG_CHECK) $(COMPACT_DIR)/route.log
 	mv $(COMPACT_DIR)/route.odb $@
 
-$(COMPACT_DIR)/route.odb: $(call sums,$(COMPACT_DIR)/detail_route.odb flow/compact/repair.tcl $(COMPACT_SCRIPTS) $(BACK_SCRIPTS)) $(BACK_LIBS)
+$(COMPACT_DIR)/route.odb: $(call sums,$(COMPACT_DIR)/detail_route.odb flow/compact/repair.tcl flow/scan_lib.tcl $(COMPACT_SCRIPTS) \
+                              $(BACK_SCRIPTS)) $(BACK_LIBS)
 	$(COMPACT_RUN) flow/compact/repair.tcl > $(COMPACT_DIR)/repair.log 2>&1 || (tail -20 $(COMPACT_DIR)/repair.log; exit 1)
 	$(PNR_LOG_CHECK) $(COMPACT_DIR)/repair.log
 
