@@ -33,7 +33,8 @@ of r16 is byte for byte that of run r15, whose figures are below
 Two own steps of 2.0 failed in r16: the SRAM lead floor below (pending), and the views,
 which stopped at the chain table on a clock inverter in a scan link; commit `4ada888`
 fixed the walk, and the views rerun on r16's databases at `e2025dc` passed both checks.
-Later commits change documents, the density and congestion maps and the tool table.
+Later commits change documents, the density and congestion maps, the tool table and one
+missing input of the repair stage (the rebuilt 2.0 layout has the same final DEF).
 
 Open items, none of them judged by the sign-off verdict:
 
