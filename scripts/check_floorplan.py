@@ -159,7 +159,7 @@ def through_repeaters(design, outputs, net):
         if source is None or source[0] == "PIN":
             return source
         master = design["components"][source[0]][0]
-        if not re.match(r"(BUF|INV|HB)", master):
+        if not re.match(r"(BUF|INV|CKINV|HB)", master):
             return source
         net = design["pin_net"].get((source[0], "A"))
 
