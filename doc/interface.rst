@@ -252,7 +252,10 @@ cycles: ``hreadyout`` low with ``hresp`` high, then ``hreadyout`` high with
 ``hresp`` high. IDLE and BUSY transfers, and cycles without ``ahb_hsel``, end
 OKAY with no wait state. A burst is served as a sequence of single transfers,
 so ``hburst`` has no effect. Every other transfer crosses to the core domain,
-and ``hreadyout`` stays low until it has returned.
+and ``hreadyout`` stays low until it has returned. The core applies a write
+at the fourth ``clk`` edge after the ``hclk`` edge that ends the first cycle
+of its data phase, when each synchronizer settles at once, as in simulation.
+Metastability can add one ``clk`` cycle.
 
 Hypothesis RAM
 ==============
@@ -373,6 +376,17 @@ sees the release, which takes at most three ``clk`` and five ``hclk`` edges.
 Accesses that start at the eighth ``hclk`` edge after ``rst_n`` rises or later
 are served. A read never ends OKAY with wrong data.
 
+Test ports
+==========
+
+``scan_en`` high selects scan shift and opens every clock gate of the core,
+so every flip-flop shifts at each ``clk`` edge, those of the register file
+included. In functional operation ``scan_en`` must stay low. While it is
+high the register file holds no word from one edge to the next: each word
+loads its write ports, or 0 where no port writes it, so a job that runs with
+``scan_en`` high does not give its frame's packet. ``test_mode`` high makes
+``rst_n`` reach the core without its synchronizer, for scan test.
+
 Requests that meet
 ==================
 
@@ -399,7 +413,10 @@ Requests that meet
    * - configuration write and the frame-ending handshake
      - a write whose AHB transfer ended before the handshake applies to this
        frame, and one that starts after it applies to the next. For a write
-       in flight across the crossing at the handshake the order is free.
+       in flight at the handshake the clk edge at which the core applies it
+       decides. The job copy is taken at the second clk edge after the one
+       that takes the last beat. A write applied before that edge applies to
+       this frame, and one applied at it or later to the next frame.
    * - configuration write during a job
      - applies to the next frame
    * - write of 1 to IRQ in the cycle that a packet completes

@@ -48,7 +48,9 @@
       "+test=min_resets",
       "+test=ahb",
       "+test=window",
-      "+test=frame_size"
+      "+test=frame_size",
+      "+test=job_settings",
+      "+test=scan_enable"
     ]
   },
   "spec": "doc/plan.rst",
