@@ -89,7 +89,7 @@ $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.odb ;
 early: $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/place.def --out build/signoff/early
 
-CHECK_STEPS = model-test gen-test ucode-check unit-test bench-check eco-model-test eco-bench-check place equiv early \
+CHECK_STEPS = model-test gen-test ucode-check unit-test bench-check eco-model-test eco-unit-test eco-bench-check place equiv early \
               compact-bench-check compact-place compact-equiv compact-early compact-check-floorplan \
               check-floorplan xcheck scan-shift
 

@@ -148,13 +148,22 @@ eco-register-mutants: $(ECO_STAMP)
 	signoff run signoff/p3p_ransac_eco_mutants.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/eco_register_mutants
 
 # UNIT BENCHES ON THE 1.1 RTL
-# The unit benches are those of 1.0, run here on the patched copy. The AHB slave's
-# bench expects the 1.0 map at 0x034, and the register block's bench does not connect
-# the new input, so this target fails; it is not part of make check.
+# The 1.0 unit benches are copied beside the patched RTL, and eco/unit.patch brings the
+# register block's and the AHB slave's benches to the 1.1 map. Both scripts always run,
+# and the target fails if either fails.
 .PHONY: eco-unit-test
-eco-unit-test: $(ECO_STAMP)
+eco-unit-test: $(ECO_STAMP) eco/unit.patch
 	rm -rf $(ECO_DIR)/unit && mkdir -p $(ECO_DIR)/unit/tests
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_DIR)/unit/
 	cp -r tests/unit tests/cases $(ECO_DIR)/unit/tests/
+	patch -s -d $(ECO_DIR)/unit -p1 --no-backup-if-mismatch < eco/unit.patch
 	cd $(ECO_DIR)/unit && { bash tests/unit/run_io.sh; io=$$?; bash tests/unit/run_ctl.sh; ctl=$$?; \
 	  [ $$io -eq 0 ] && [ $$ctl -eq 0 ]; }
+
+# MUTANTS OF THE FRAME_SIZE DECODE
+# Each mutant is a sed edit of a fresh copy of the unit folder's RTL, and its unit bench
+# must fail on it. A sed that changes nothing or a mutant that does not build fails the
+# target.
+.PHONY: eco-unit-mutants
+eco-unit-mutants: eco-unit-test
+	bash tests/unit/eco_decode_mutants.sh $(ECO_DIR)/unit
