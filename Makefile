@@ -101,7 +101,7 @@ check-steps:
 # WHOLE SIGN-OFF
 # From a clean checkout: the flow to GDS, the sign-off command, then the project's own
 # checks of what the command does not measure, for release 1.0, the ECO (1.1) and the
-# compact derivative (2.0). The 1.0 database is first compared with its digest.
+# compact derivative (2.0). Each level's final DEF is first compared with its digest.
 signoff: gds
 	$(MAKE) def-digest-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS) --out build/signoff/p3p_ransac
@@ -110,6 +110,8 @@ signoff: gds
 	$(MAKE) clock-tree-report CLOCK_TREE_PARASITICS=build/signoff/p3p_ransac/parasitics
 	$(MAKE) port-clock-report slvt-share pin-table-check
 	$(MAKE) views
+	$(MAKE) def-digest-check DIGEST_LEVEL=1.1
 	$(MAKE) eco-signoff
 	$(MAKE) eco-register-mutants
+	$(MAKE) def-digest-check DIGEST_LEVEL=2.0
 	$(MAKE) compact-signoff

@@ -444,6 +444,12 @@ expect_command_failure unit_area_unknown_cell "FAIL no LEF size for SDFHx9_ASAP7
 sed '0,/ PLACED ( \([0-9]*\) / s// PLACED ( 1\1 /' "$flow/final.def" > "$build/changed_final.def"
 expect_failure def_digest_changed "FAIL 1.0 final DEF" def-digest-check DIGEST_DEF="$build/changed_final.def"
 
+# The 1.1 and 2.0 digests are held to their own lines, and a level without a line fails.
+expect_failure def_digest_other_level "FAIL 1.1 final DEF" def-digest-check DIGEST_LEVEL=1.1 DIGEST_DEF="$flow/final.def"
+expect_failure def_digest_changed_compact "FAIL 2.0 final DEF" def-digest-check DIGEST_LEVEL=2.0 \
+  DIGEST_DEF="$build/changed_final.def"
+expect_failure def_digest_unknown_level "no final DEF for level" def-digest-check DIGEST_LEVEL=3.0
+
 # The SRAM input report needs its database.
 expect_failure sram_hold_no_database "cannot read the database" compact-sram-hold-one \
   SRAM_HOLD_TEST_DB="$build/missing.odb"
