@@ -148,17 +148,18 @@ eco-register-mutants: $(ECO_STAMP)
 	signoff run signoff/p3p_ransac_eco_mutants.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/eco_register_mutants
 
 # UNIT BENCHES ON THE 1.1 RTL
-# The 1.0 unit benches are copied beside the patched RTL, and eco/unit.patch brings the
-# register block's and the AHB slave's benches to the 1.1 map. Both scripts always run,
-# and the target fails if either fails.
+# Every unit bench of 1.0 is copied beside the patched RTL and model, and eco/unit.patch
+# brings the register block's and the AHB slave's benches to the 1.1 map. Each script
+# runs, and the target fails if any fails.
 .PHONY: eco-unit-test
 eco-unit-test: $(ECO_STAMP) eco/unit.patch
 	rm -rf $(ECO_DIR)/unit && mkdir -p $(ECO_DIR)/unit/tests
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_DIR)/unit/
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model gen $(ECO_DIR)/unit/
 	cp -r tests/unit tests/cases $(ECO_DIR)/unit/tests/
 	patch -s -d $(ECO_DIR)/unit -p1 --no-backup-if-mismatch < eco/unit.patch
-	cd $(ECO_DIR)/unit && { bash tests/unit/run_io.sh; io=$$?; bash tests/unit/run_ctl.sh; ctl=$$?; \
-	  [ $$io -eq 0 ] && [ $$ctl -eq 0 ]; }
+	cd $(ECO_DIR)/unit && { failed=0; \
+	  for script in run_io.sh run_ctl.sh run_dp.sh sequencer/run.sh; do bash tests/unit/$$script || failed=1; done; \
+	  [ $$failed -eq 0 ]; }
 
 # MUTANTS OF THE FRAME_SIZE DECODE
 # Each mutant is a sed edit of a fresh copy of the unit folder's RTL, and its unit bench
