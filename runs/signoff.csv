@@ -50,3 +50,20 @@ p3p_ransac_eco,setup_slack_ns,0.06688
 p3p_ransac_eco,synth_cells,42930
 p3p_ransac_eco,timed_endpoints,29069
 p3p_ransac_eco,wire_length_um,479081
+p3p_ransac_eco_mutants,bench_cycles,217273
+p3p_ransac_eco_mutants,bench_job_cycles,29838
+p3p_ransac_eco_mutants,bench_pose_overhead_cycles,94
+p3p_ransac_eco_mutants,bench_score_cycles_per_point,5
+p3p_ransac_eco_mutants,cell_area_um2,6800.11
+p3p_ransac_eco_mutants,core_area_um2,27627.1
+p3p_ransac_eco_mutants,die_area_um2,28355.9
+p3p_ransac_eco_mutants,excepted_endpoints,344
+p3p_ransac_eco_mutants,exceptions,14
+p3p_ransac_eco_mutants,hold_slack_ns,0.008385
+p3p_ransac_eco_mutants,max_delays_ns,1.176
+p3p_ransac_eco_mutants,period_ns,1.176
+p3p_ransac_eco_mutants,power_mw,55.8423
+p3p_ransac_eco_mutants,setup_slack_ns,0.06688
+p3p_ransac_eco_mutants,synth_cells,42930
+p3p_ransac_eco_mutants,timed_endpoints,29069
+p3p_ransac_eco_mutants,wire_length_um,479081

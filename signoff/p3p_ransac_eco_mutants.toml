@@ -1,15 +1,5 @@
-include = "signoff/p3p_ransac.limits.toml"
+include = "signoff/p3p_ransac_eco_setup.toml"
 name = "p3p_ransac_eco_mutants"
-design = "eco/design.json"
-
-# MACROS
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
 
 # MUTANTS IN THE REGISTER BLOCK
 # Mutants drawn over all modules seldom land on the FRAME_SIZE register, so this
