@@ -12,7 +12,7 @@ include compact.mk
 include tools/xcheck.mk
 include tools/scan.mk
 
-.PHONY: all check check-steps model-test gen-test unit-test ucode ucode-check bench-check early regfile-report \
+.PHONY: all check check-steps check-sim-steps check-flow-steps model-test gen-test unit-test ucode ucode-check bench-check early regfile-report \
         pin-table pin-table-check check-scripts-test signoff
 
 all: place
@@ -89,14 +89,24 @@ $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.odb ;
 early: $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/place.def --out build/signoff/early
 
-CHECK_STEPS = model-test gen-test ucode-check unit-test bench-check eco-model-test eco-unit-test eco-bench-check place equiv early \
-              compact-bench-check compact-place compact-equiv compact-early compact-check-floorplan \
-              check-floorplan xcheck scan-shift
+# The simulation steps need only the sources, and the layout steps only the flow, so CI
+# runs the two lists side by side once the 1.1 sources have been made.
+CHECK_SIM_STEPS = model-test gen-test ucode-check unit-test bench-check eco-model-test eco-unit-test eco-bench-check \
+                  compact-bench-check xcheck
+CHECK_FLOW_STEPS = place equiv early check-floorplan scan-shift compact-place compact-equiv compact-early \
+                   compact-check-floorplan
+CHECK_STEPS = $(CHECK_SIM_STEPS) $(CHECK_FLOW_STEPS)
 
 check: $(CHECK_STEPS)
 
 check-steps:
 	@echo $(CHECK_STEPS)
+
+check-sim-steps:
+	@echo $(CHECK_SIM_STEPS)
+
+check-flow-steps:
+	@echo $(CHECK_FLOW_STEPS)
 
 # WHOLE SIGN-OFF
 # From a clean checkout: the flow to GDS, the sign-off command, then the project's own
