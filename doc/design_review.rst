@@ -369,3 +369,53 @@ laid out, each with the run that showed it.
      - The grid is kept: sign-off reads 1.27% at the workload's power. The
        early figure is listed as an open item.
      - early IR run and sign-off IR check of r15
+
+Bench round of 1.1
+==================
+
+Two findings came from the sign-off of 1.1 rather than from a review of a
+plan. Both are faults of the testbench, not of the design, and neither
+changed the RTL, a patch's RTL or a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 25 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - moderate
+     - The register-block mutant draw of 1.1 caught 24 of 30 (bar 26). The
+       survivors were 1.0 logic that no run could show: the frame-end enable
+       of the job copy of THR2, SPRT_INLIER, SPRT_OUTLIER and PROSAC_GROWTH,
+       ``scan_en`` at the register file's clock gates, the reset of the job
+       copy of SEED and the reset value of the register block's error flag.
+       The bench's settings never set the mutated bits, and a write landing
+       within a cycle of the frame end was left as "order free".
+     - The interface specification now gives the ``clk`` edge at which the
+       core applies a write and takes the job copy, and what ``scan_en``
+       does at the clock gates. Two runs were added: ``job_settings`` (five
+       frames from the reference model whose packets show each mutated bit,
+       each case's settings written during the job before it, and a
+       PROSAC_GROWTH write applied two edges and one edge before the copy
+       and at it) and ``scan_enable``. The two reset survivors change no
+       output after a reset, but their proof at the top level gave no
+       answer, so they stay survivors.
+     - register-block draw of runs r17 and r18: 29 of 30 and 19 of 20; each
+       new run seen failing on its mutants (``runs/r17_bench_round.rst``);
+       gate-level simulation of both runs in r18
+   * - B2
+     - minor
+     - The unit benches of ``cfg_regs`` and ``ahb_slave`` stayed at the 1.0
+       map. On the 1.1 RTL the AHB slave's bench failed twice at 0x034 and the
+       register block's bench did not build, and ``make eco-unit-test`` was
+       outside ``make check``.
+     - ``eco/unit.patch`` brings both benches to the 1.1 map, and
+       ``make eco-unit-test`` joins ``make check``. The 1.0 benches stay as
+       they are for 1.0's RTL.
+     - ``make eco-unit-test`` and ``make unit-test`` in run r17;
+       ``make eco-unit-mutants``: 14 mutants of the FRAME_SIZE decode, all
+       caught

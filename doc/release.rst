@@ -2,6 +2,27 @@
 p3p_ransac releases
 ==========================
 
+Bench round of 1.1
+==================
+
+After release 2.0 the 1.1 bench was extended, with no change to any design
+file, patch RTL, flow script or layout. Two bench runs answer the survivors
+of the register-block mutant draw: ``job_settings`` (settings written while
+the job before runs, frames whose packets show the mutated bits of THR2 and
+the SPRT increments, and a PROSAC_GROWTH write applied at the edges around
+the job copy) and ``scan_enable``. The draw now catches 29 of 30 and 19 of 20
+in control logic (24 of 30 before), and its configuration is signed off whole.
+The interface specification gives the ``clk`` edge at which a register write
+is applied and the job copy taken, and what ``scan_en`` does at the clock
+gates. The unit benches of the register block and the AHB slave follow the
+1.1 map and run in ``make check``. The final DEF digests of 1.1 and 2.0 stand
+beside 1.0's, and ``make signoff`` compares all three. Run r18, ``make
+signoff`` from a fresh clone of commit ``cf9ee83``, gave SIGNOFF PASS on 1.0,
+1.1, the register-block configuration and 2.0, each with its DEF digest and
+record compared (``runs/r18_bench_round_signoff.rst``). Two survivors, which
+change no output after a reset, are not yet proved equivalent: the proof at
+the top level gave no answer within its budget.
+
 Release 2.0
 ===========
 
@@ -38,12 +59,14 @@ Open
 
 - ``signoff/pending`` lists the SRAM lead of bank 0's bearing bank at the
   clock-tree stage (34.0 ps against a floor of 44.9 ps; met once routed) and,
-  as before, the register-block mutant draw of 1.1.
+  as before, the register-block mutant draw of 1.1 (closed by the bench round
+  above).
 - The ``clk`` register skew is 70.2 ps at SS, and setup slack +35.3 ps
   (+66.9 ps in 1.1).
 - The unit benches of the register block and the AHB slave are 1.0's: on the
   1.1 RTL the AHB slave's bench fails twice at 0x034 and the register block's
-  bench does not build (``make eco-unit-test``).
+  bench does not build (``make eco-unit-test``; closed by the bench round
+  above).
 
 Release 1.1
 ===========

@@ -10,8 +10,10 @@ r08,b139bf1,signoff (whole; --record),66.9,0,879.2,8.9 (FF),162 (global route ag
 r09,86347ab,signoff (whole; record compared),66.9,0,879.2,8.9 (FF),162 (global route against 25% derated capacity; detailed route clean),0,6790.5,47672,SIGNOFF PASS from a clean clone with the record compared (19 of 19); own checks and views checks pass; figures equal to r08
 r10,03a3c3d,signoff (whole; --release),66.9,0,879.2,8.9 (FF),162 (global route against 25% derated capacity; detailed route clean),0,6790.5,47672,release 1.0: SIGNOFF PASS with --release and the record compared from a clean clone; own checks and views checks pass; figures equal to r08
 r11,e5f383c,signoff (whole; record compared),66.9,0,879.2,8.9 (FF),162 (global route against 25% derated capacity; detailed route clean),0,6790.5,47672,release 1.0 repeated on the session's build: SIGNOFF PASS with the record compared (19 of 19); own checks and views checks pass
-r12,01d95ab (working tree),ECO signoff (whole; --record),66.9,0,889.8,8.4 (FF),ECO: incremental global route; detailed route 0 violations,0,6800.1,47753,first whole sign-off of the 1.1 ECO: SIGNOFF PASS (29 passed) with its record written; 183 cells added, 102 removed, 0 moved, 550 nets rerouted; own checks and views checks pass
+r12,01d95ab (working tree),ECO signoff (whole; --record),66.9,0,889.8,8.4 (FF),ECO: incremental global route; detailed route 0 violations,0,6800.1,47753,"first whole sign-off of the 1.1 ECO: SIGNOFF PASS (29 passed) with its record written; 183 cells added, 102 removed, 0 moved, 550 nets rerouted; own checks and views checks pass"
 r13,880ae32,signoff (whole; 1.0 record compared and ECO --release),66.9,0,889.8,8.4 (FF),ECO: incremental global route; detailed route 0 violations,0,6800.1,47753,release 1.1 from a clean clone in 35 minutes: SIGNOFF PASS on 1.0 (29 passed; record 19 of 19) and on the ECO with --release (30 passed; record 19 of 19); own checks and views checks of both pass; ECO figures equal to r12
 r14,e3b4799,signoff (whole; 1.0 record compared and ECO --release),66.9,0,889.8,8.4 (FF),ECO: incremental global route; detailed route 0 violations,0,6800.1,47753,release 1.1 from a clean clone in 40 minutes with the second bench round: SIGNOFF PASS on 1.0 (29; record 19 of 19) and on the ECO with --release (30; record 19 of 19); figures equal to r13; register-block mutant draw open (24 of 30; signoff/pending)
 r15,ec7ea72 (record in 2776459),compact signoff (whole; --record),35.3,0,870.3,7.4 (FF),compact: global route 1907 tracks over the 25% derated capacity on 1845 edges and none over full capacity; detailed route clean,0,6871.4,48665,release 2.0 layout: SIGNOFF PASS (28 passed) with its record written; die 22758 um2 at 69.99% starting utilization; regfile read +183.7 ps 7.9% wire; clk skew 70.2 ps at SS; IR 1.27%; power 56.39 mW
 r16,43cc969,signoff (whole; 1.0 and ECO records compared and compact --release),35.3,0,870.3,7.4 (FF),compact: as r15 (final DEF byte for byte equal),0,6871.4,48665,release 2.0 from a clean clone in 107 minutes: SIGNOFF PASS on 1.0 (29; DEF digest and record 19 of 19) and ECO (30; record 19 of 19) and compact with --release (29; record 19 of 19); compact SRAM lead floor open (pending); compact views failed at the chain table and passed when rerun at e2025dc
+r17,e2f8048 to cf9ee83 (session build),bench round of 1.1: register-block draw (--only mutants) and its whole run (--record); gate-level simulation; unit benches,66.9,0,889.8,8.4 (FF),as r14 (1.1 final DEF equal on two clean builds),0,6800.1,47753,register-block draw 29 of 30 and 19 of 20 (was 24 of 30 and 18 of 20); first whole run of the register-block configuration failed gate-level simulation of the first scan-enable run (mended); unit benches pass on 1.0 and 1.1; final DEF digests of 1.1 and 2.0 committed
+r18,cf9ee83,signoff (whole; all records compared; register-block configuration whole),35.3,0,870.3,7.4 (FF),compact: as r16 (final DEF equal to its digest),0,6871.4,48665,make signoff from a clean clone in 91 minutes: SIGNOFF PASS on 1.0 (29) and ECO (30) and the register-block configuration (30) and compact (29); three DEF digests equal; records 19 of 19; own checks and views pass except the compact SRAM lead floor (pending)

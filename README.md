@@ -36,21 +36,31 @@ fixed the walk, and the views rerun on r16's databases at `e2025dc` passed both 
 Later commits change documents, the density and congestion maps, the tool table and one
 missing input of the repair stage (the rebuilt 2.0 layout has the same final DEF).
 
+A bench round of 1.1 followed, with no change to any design file or layout. Two new
+bench runs answer the survivors of the register-block mutant draw (29 of 30 and 19 of
+20, was 24 of 30), whose configuration is now signed off whole; the unit benches of the
+register block and the AHB slave follow the 1.1 map and run in `make check`; and the
+final DEF digests of 1.1 and 2.0 stand beside 1.0's. Run r18, `make signoff` from a
+fresh clone of commit `cf9ee83`, gave **SIGNOFF PASS** on 1.0, 1.1, the register-block
+configuration of 1.1 and 2.0, each with its DEF digest and record compared
+([runs/r17_bench_round.rst](runs/r17_bench_round.rst),
+[runs/r18_bench_round_signoff.rst](runs/r18_bench_round_signoff.rst)). Its own checks
+and views checks passed but for the 2.0 SRAM lead floor below.
+
 Open items, none of them judged by the sign-off verdict:
 
 - One own check stands in `signoff/pending`: at the clock-tree stage bank 0's bearing
   bank leads its input flops by 34.0 ps at FF, under its derived floor of 44.9 ps
   (45.0 against 44.0 ps once routed; its inputs keep over 31 ps of hold slack).
-- The register-block mutant draw of 1.1 (24 of 30) also stays pending; new bench tests
-  are needed and the bench is locked.
+- Two survivors of the register-block draw change no output after a reset (the reset
+  of the SEED job copy and the reset value of the register block's error flag), but
+  the equivalence proof at the top level gave no answer within 30 minutes, so they
+  stand as survivors; the draw meets its bars without them.
 - The SRAMs have a typical-only timing view (derated by 10%) and no layout, so their
   timing is an estimate and DRC and LVS take them as LEF pins. DRC reads a share of
   the die's windows, as the command draws them. The kit has no antenna rules.
 - The `clk` register skew of 2.0 is 70.2 ps at SS (30.5 ps in 1.1), and the early IR
   estimate with probabilistic activities reads 4.18% on VDD (sign-off reads 1.27%).
-- The unit benches of the register block and the AHB slave are 1.0 benches; on the
-  1.1 RTL the first fails twice on the new 0x034 and the second does not compile
-  (`make eco-unit-test` is not part of `make check`).
 - Scan capture has no constraints of its own, and no test patterns exist.
 
 ## Targets against measured results
@@ -84,16 +94,16 @@ comparison against 1.1 is [runs/r15_compact.rst](runs/r15_compact.rst).
 ## How each release is built
 
 - **1.0**: `make gds` builds the frozen 1.0 database in `build/flow` from `rtl/` and the
-  scripts in `flow/`; `make def-digest-check` compares its final DEF with the digest in
-  `runs/final_def_digest.txt`.
+  scripts in `flow/`.
 - **1.1**: `make eco-gds` applies the patches in `eco/` to a copy of the sources,
   resynthesizes and builds the change into the routed 1.0 database (`eco.mk`).
 - **2.0**: `make compact-gds` lays out the 1.1 netlist again with the scripts in
   `flow/compact` and the 1.0 tree, routing and finishing stages (`compact.mk`).
 
-`make signoff` does all three from a clean checkout, each with the sign-off command,
-the own checks and the hand-off views; `COMPACT_SIGNOFF_FLAGS=--release` gives 2.0's
-run the release bars. `make check` is the test command that CI runs.
+`make signoff` does all three from a clean checkout, each with its final DEF compared
+with the digest in `runs/final_def_digest.txt`, the sign-off command, the own checks and
+the hand-off views, and runs the register-block mutant configuration of 1.1 whole;
+`COMPACT_SIGNOFF_FLAGS=--release` gives 2.0's run the release bars. `make check` is the test command that CI runs.
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS counts),
 Verilator, OpenROAD and KLayout with the ASAP7 platform of OpenROAD-flow-scripts in
