@@ -149,8 +149,8 @@ def frame_beats(correspondences):
 
 # SCORING
 
-def score_point(pose, point, bearing, thr2):
-    """Section order of the scoring kernel; returns (depth flag, test flag)."""
+def residual_terms(pose, point, bearing):
+    """Section order of the scoring kernel; returns (camera z, z squared, squared residual)."""
     rotation, translation = pose[:9], pose[9:]
     camera = []
     for i in range(3):
@@ -161,9 +161,14 @@ def score_point(pose, point, bearing, thr2):
     uy = fp32.fma(bearing[1], camera[2], camera[1], neg_prod=True)
     zz = fp32.mul(camera[2], camera[2])
     e = fp32.mul(ux, ux)
-    r = fp32.mul(thr2, zz)
     s = fp32.fma(uy, uy, e)
-    return fp32.lt(fp32.POS_ZERO, camera[2]), fp32.lt(s, r)
+    return camera[2], zz, s
+
+
+def score_point(pose, point, bearing, thr2):
+    """Returns (depth flag, test flag) of one point."""
+    depth, zz, s = residual_terms(pose, point, bearing)
+    return fp32.lt(fp32.POS_ZERO, depth), fp32.lt(s, fp32.mul(thr2, zz))
 
 
 @dataclass
