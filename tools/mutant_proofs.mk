@@ -1,0 +1,55 @@
+# MUTANT PROOFS OF THE 1.1 REGISTER BLOCK
+# Two survivors of the register block's draw change only a register that no output can
+# show after a reset. Each is proved on the register block seen through the read
+# conditions of the top level (tests/cases/mutants/observe_cfg_regs.sv), because the
+# proof of the whole top gave no answer within 30 minutes. The control changes a reset
+# value that a register read returns, and must be found different.
+MUTANT_CASES = tests/cases/mutants
+MUTANT_SURVIVORS = job_seed_reset acc_error_reset
+MUTANT_CONTROLS = seed_reset_value
+MUTANT_NAMES = $(MUTANT_SURVIVORS) $(MUTANT_CONTROLS)
+MUTANT_DIR = $(ECO_DIR)/mutant_proofs
+MUTANT_UNIT = $(ECO_SRC)/rtl/p3p_pkg.sv $(ECO_SRC)/rtl/cfg_regs.sv $(MUTANT_CASES)/observe_cfg_regs.sv
+MUTANT_LIBS = $(foreach lib,$(CELL_LIBS),$(realpath $(lib)))
+
+# Both designs start from rst held for two clk edges, and from then on every output
+# must agree at every edge for all inputs. The registers are free, since the mutant of
+# job_seed has no reset and cannot be paired with the golden's.
+MUTANT_JOB = "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v']" \
+  "verilog_design1_top: 'observe_cfg_regs'" "verilog_design2_top: 'observe_cfg_regs'" \
+  "liberty_files: [$(subst $(eval) ,$(comma) ,$(MUTANT_LIBS))]" \
+  "mode: reset" "registers: free" "reset: {rst: 1}" "reset_cycles: 2" "clock: ['clk']" \
+  "coarse_cells: true" "budget_wall_s: 600" "threads: $(FLOW_THREADS)"
+
+.PHONY: eco-mutant-proofs
+eco-mutant-proofs: $(ECO_STAMP) $(FLOW_LIBS)
+	test -n "$(realpath $(ECO_DIR))"
+	rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)
+	@for name in $(MUTANT_NAMES); do \
+	  work=$(realpath $(ECO_DIR))/mutant_proofs/$$name; \
+	  mkdir -p $$work/in $$work/rtl; \
+	  cp $(MUTANT_UNIT) $$work/rtl/; \
+	  expected=$$(case " $(MUTANT_CONTROLS) " in *" $$name "*) echo 1;; *) echo 0;; esac); \
+	  if ! gatesyn ref --top observe_cfg_regs $(addprefix --lib ,$(MUTANT_LIBS)) -o $$work/in/ref.v $(MUTANT_UNIT) \
+	       > $$work/ref.log 2>&1; then \
+	    verdict="FAIL $$name reference, see $$work/ref.log"; \
+	  elif ! sed 's|^--- a/rtl/|--- a/|; s|^+++ b/rtl/|+++ b/|' $(MUTANT_CASES)/$$name.patch | \
+	       patch -s -N -p1 --no-backup-if-mismatch -d $$work/rtl; then \
+	    verdict="FAIL $$name patch does not apply"; \
+	  elif ! taskset -c $(FLOW_CPUS) gatesyn --top observe_cfg_regs $(addprefix --lib ,$(MUTANT_LIBS)) --same-polarity \
+	       --threads $(FLOW_THREADS) -o $$work/in/net.v $$work/rtl/p3p_pkg.sv $$work/rtl/cfg_regs.sv \
+	       $$work/rtl/observe_cfg_regs.sv > $$work/synth.log 2>&1; then \
+	    verdict="FAIL $$name synthesis, see $$work/synth.log"; \
+	  else \
+	    printf '%s\n' $(MUTANT_JOB) > $$work/job.yaml; \
+	    (cd $$work && taskset -c $(FLOW_CPUS) eqcheck --config job.yaml > eqcheck.log 2>&1); status=$$?; \
+	    grep -h 'Verdict' $$work/eqcheck.log; \
+	    case $$expected$$status in \
+	      00) verdict="proved $$name";; \
+	      11) verdict="differs $$name (control)";; \
+	      *) verdict="FAIL $$name exit $$status where $$expected was due, see $$work/eqcheck.log";; \
+	    esac; \
+	  fi; \
+	  echo "$$verdict" | tee -a $(MUTANT_DIR)/verdicts.txt; \
+	done
+	@! grep -q '^FAIL' $(MUTANT_DIR)/verdicts.txt
