@@ -11,6 +11,7 @@ include eco.mk
 include compact.mk
 include tools/xcheck.mk
 include tools/scan.mk
+include tools/mutant_proofs.mk
 
 .PHONY: all check check-steps check-sim-steps check-flow-steps model-test gen-test unit-test ucode ucode-check bench-check early regfile-report \
         pin-table pin-table-check check-scripts-test signoff
@@ -123,5 +124,6 @@ signoff: gds
 	$(MAKE) def-digest-check DIGEST_LEVEL=1.1
 	$(MAKE) eco-signoff
 	$(MAKE) eco-register-mutants
+	$(MAKE) eco-mutant-proofs
 	$(MAKE) def-digest-check DIGEST_LEVEL=2.0
 	$(MAKE) compact-signoff

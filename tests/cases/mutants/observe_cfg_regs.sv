@@ -1,0 +1,87 @@
+// Register block seen through the read conditions that the top level places on it.
+module observe_cfg_regs
+  import p3p_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         acc_valid,
+  input  logic         acc_write,
+  input  logic [11:0]  acc_addr,
+  input  logic [31:0]  acc_wdata,
+  output logic         acc_done,
+  output logic         acc_error_seen,
+  output logic [31:0]  acc_rdata,
+  input  logic         frame_done,
+  output logic [31:0]  job_seed_seen,
+  output logic [15:0]  job_max_iter,
+  output logic [31:0]  job_cycle_budget,
+  output logic [31:0]  job_thr2,
+  output logic [23:0]  job_inc_inlier,
+  output logic [23:0]  job_inc_outlier,
+  output logic [23:0]  job_limit,
+  output logic [15:0]  job_growth,
+  output logic         job_table_loaded,
+  output logic         hold,
+  input  logic         irq,
+  output logic         irq_clear,
+  input  logic         busy,
+  input  logic         ingest_active,
+  input  logic [3:0]   last_error,
+  input  logic         result_valid,
+  input  logic [15:0]  result_iterations,
+  input  logic [31:0]  result_inliers,
+  input  logic [10:0]  result_points
+);
+
+  logic        acc_error;
+  logic [31:0] job_seed;
+  logic        frame_seen;
+
+  cfg_regs u_cfg_regs (
+    .clk               (clk),
+    .rst               (rst),
+    .acc_valid         (acc_valid),
+    .acc_write         (acc_write),
+    .acc_addr          (acc_addr),
+    .acc_wdata         (acc_wdata),
+    .acc_done          (acc_done),
+    .acc_error         (acc_error),
+    .acc_rdata         (acc_rdata),
+    .frame_done        (frame_done),
+    .job_seed          (job_seed),
+    .job_max_iter      (job_max_iter),
+    .job_cycle_budget  (job_cycle_budget),
+    .job_thr2          (job_thr2),
+    .job_inc_inlier    (job_inc_inlier),
+    .job_inc_outlier   (job_inc_outlier),
+    .job_limit         (job_limit),
+    .job_growth        (job_growth),
+    .job_table_loaded  (job_table_loaded),
+    .hold              (hold),
+    .irq               (irq),
+    .irq_clear         (irq_clear),
+    .busy              (busy),
+    .ingest_active     (ingest_active),
+    .last_error        (last_error),
+    .result_valid      (result_valid),
+    .result_iterations (result_iterations),
+    .result_inliers    (result_inliers),
+    .result_points     (result_points)
+  );
+
+  // The crossing takes the error flag only with acc_done.
+  assign acc_error_seen = acc_error & acc_done;
+
+  // The sampler loads the seed copy at frame_start, one edge after frame_done, and never
+  // before the first frame_done after a reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_seen <= 1'b0;
+    end else if (frame_done) begin
+      frame_seen <= 1'b1;
+    end
+  end
+
+  assign job_seed_seen = frame_seen ? job_seed : 32'd0;
+
+endmodule
