@@ -402,11 +402,12 @@ changed the RTL, a patch's RTL or a layout.
        each case's settings written during the job before it, and a
        PROSAC_GROWTH write applied two edges and one edge before the copy
        and at it) and ``scan_enable``. The two reset survivors change no
-       output after a reset, but their proof at the top level gave no
-       answer, so they stay survivors.
+       output after a reset. Their proof at the top level gave no answer, so
+       they are proved on the register block seen through the top level's
+       read conditions.
      - register-block draw of runs r17 and r18: 29 of 30 and 19 of 20; each
        new run seen failing on its mutants (``runs/r17_bench_round.rst``);
-       gate-level simulation of both runs in r18
+       gate-level simulation of both runs in r18; ``make eco-mutant-proofs``
    * - B2
      - minor
      - The unit benches of ``cfg_regs`` and ``ahb_slave`` stayed at the 1.0

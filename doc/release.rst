@@ -19,9 +19,10 @@ gates. The unit benches of the register block and the AHB slave follow the
 beside 1.0's, and ``make signoff`` compares all three. Run r18, ``make
 signoff`` from a fresh clone of commit ``cf9ee83``, gave SIGNOFF PASS on 1.0,
 1.1, the register-block configuration and 2.0, each with its DEF digest and
-record compared (``runs/r18_bench_round_signoff.rst``). Two survivors, which
-change no output after a reset, are not yet proved equivalent: the proof at
-the top level gave no answer within its budget.
+record compared (``runs/r18_bench_round_signoff.rst``). The two survivors
+left, which change no output after a reset, are proved equal on the register
+block seen through the top level's read conditions (``make
+eco-mutant-proofs``); the proof of the whole top gave no answer.
 
 Release 2.0
 ===========

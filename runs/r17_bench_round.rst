@@ -73,12 +73,12 @@ and the run that now fails on it (seen in the draw's run logs).
      - reset of the SEED job copy lost
      - none: the sampler reads the copy only at ``frame_start``, one edge
        after the copy is loaded, so after a reset no output can differ
-     - none yet: the top-level proof gave no answer (see below)
+     - proved by ``make eco-mutant-proofs`` (see below)
    * - 103
      - reset value of the register block's error flag inverted
      - none: the flag is read only with ``acc_done``, which is reset to 0,
        and it is recomputed at every edge
-     - none yet: the top-level proof gave no answer (see below)
+     - proved by ``make eco-mutant-proofs`` (see below)
 
 The cases come from the reference model by
 ``tests/cases/bench/make_job_cases.py``, which searches frames and settings
@@ -144,15 +144,23 @@ Proofs of the two reset survivors
 
 Mutants 28 and 103 change only a register whose value no output can show
 after a reset, and the sign-off command's own proof, which compares the
-mutated module's outputs, found them different. Each mutant, written as a
-patch in ``tests/cases/mutants/``, was synthesized whole and compared with the
-unmutated 1.1 RTL at the top level by the equivalence checker, in its mode
-that starts both designs from the reset (``rst_n`` and ``hresetn`` low for
-16 cycles) with the registers free to differ. Both gave no answer within
-the 1,800 s budget (exit 2), which is no proof, so both stay survivors. The
-draw meets both bars without them. A proof of each on a smaller cut, with
-the read conditions that the top level places on the register, is the next
-step.
+mutated module's outputs, found them different. Each mutant is a patch in
+``tests/cases/mutants/``. Synthesized whole and compared with the unmutated
+1.1 RTL at the top level, from both resets with the registers free to
+differ, neither gave an answer within 1,800 s (exit 2, no proof).
+
+``make eco-mutant-proofs`` therefore proves them on the register block seen
+through the read conditions that the top level places on it
+(``observe_cfg_regs.sv``): the crossing takes the error flag only with
+``acc_done``, and the sampler loads the SEED job copy only at
+``frame_start``, one edge after ``frame_done``, so the copy is shown only
+once a ``frame_done`` has been seen since the reset. Both conditions are read
+from the RTL of ``cdc_handshake``, ``sequencer`` and ``prosac_sampler``, not
+proved. Both mutants were proved equal from a reset in under a second each;
+a control mutant of the SEED register's reset value was found different, and
+the target fails when survivor and control swap roles
+(``tools/logs/mutant_proofs.txt``). The proofs ran after r18 and are in
+``make signoff`` from commit ``86b6f9d`` on.
 
 CI
 --

@@ -52,10 +52,10 @@ Open items, none of them judged by the sign-off verdict:
 - One own check stands in `signoff/pending`: at the clock-tree stage bank 0's bearing
   bank leads its input flops by 34.0 ps at FF, under its derived floor of 44.9 ps
   (45.0 against 44.0 ps once routed; its inputs keep over 31 ps of hold slack).
-- Two survivors of the register-block draw change no output after a reset (the reset
-  of the SEED job copy and the reset value of the register block's error flag), but
-  the equivalence proof at the top level gave no answer within 30 minutes, so they
-  stand as survivors; the draw meets its bars without them.
+- The two survivors of the register-block draw (the reset of the SEED job copy and the
+  reset value of the error flag) are proved equal only on the register block seen
+  through the top level's read conditions, which are taken from the RTL by reading;
+  the proof of the whole top gave no answer in 30 minutes.
 - The SRAMs have a typical-only timing view (derated by 10%) and no layout, so their
   timing is an estimate and DRC and LVS take them as LEF pins. DRC reads a share of
   the die's windows, as the command draws them. The kit has no antenna rules.
