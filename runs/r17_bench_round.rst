@@ -167,4 +167,5 @@ CI
 
 ``.ci/run`` on ``cf9ee83`` in a fresh clone with an empty HOME: 19 passed, 0
 failed, in 12.0 minutes, with the simulation and layout steps side by side
-(23.6 minutes at ``2bb7866``, one step at a time).
+(23.6 minutes at ``2bb7866``, one step at a time). On ``80ec14d``, with the
+proofs in ``make signoff``: 19 passed, 0 failed, in 12.4 minutes.
