@@ -34,7 +34,7 @@ eco-mutant-proofs: $(ECO_STAMP) $(FLOW_LIBS)
 	       > $$work/ref.log 2>&1; then \
 	    verdict="FAIL $$name reference, see $$work/ref.log"; \
 	  elif ! sed 's|^--- a/rtl/|--- a/|; s|^+++ b/rtl/|+++ b/|' $(MUTANT_CASES)/$$name.patch | \
-	       patch -s -N -p1 --no-backup-if-mismatch -d $$work/rtl; then \
+	       patch -s -N -F 0 -p1 --no-backup-if-mismatch -d $$work/rtl; then \
 	    verdict="FAIL $$name patch does not apply"; \
 	  elif ! taskset -c $(FLOW_CPUS) gatesyn --top observe_cfg_regs $(addprefix --lib ,$(MUTANT_LIBS)) --same-polarity \
 	       --threads $(FLOW_THREADS) -o $$work/in/net.v $$work/rtl/p3p_pkg.sv $$work/rtl/cfg_regs.sv \
