@@ -38,35 +38,9 @@ module observe_cfg_regs
   logic        frame_seen;
 
   cfg_regs u_cfg_regs (
-    .clk               (clk),
-    .rst               (rst),
-    .acc_valid         (acc_valid),
-    .acc_write         (acc_write),
-    .acc_addr          (acc_addr),
-    .acc_wdata         (acc_wdata),
-    .acc_done          (acc_done),
-    .acc_error         (acc_error),
-    .acc_rdata         (acc_rdata),
-    .frame_done        (frame_done),
-    .job_seed          (job_seed),
-    .job_max_iter      (job_max_iter),
-    .job_cycle_budget  (job_cycle_budget),
-    .job_thr2          (job_thr2),
-    .job_inc_inlier    (job_inc_inlier),
-    .job_inc_outlier   (job_inc_outlier),
-    .job_limit         (job_limit),
-    .job_growth        (job_growth),
-    .job_table_loaded  (job_table_loaded),
-    .hold              (hold),
-    .irq               (irq),
-    .irq_clear         (irq_clear),
-    .busy              (busy),
-    .ingest_active     (ingest_active),
-    .last_error        (last_error),
-    .result_valid      (result_valid),
-    .result_iterations (result_iterations),
-    .result_inliers    (result_inliers),
-    .result_points     (result_points)
+    .acc_error (acc_error),
+    .job_seed  (job_seed),
+    .*
   );
 
   // The crossing takes the error flag only with acc_done.
