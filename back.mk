@@ -13,7 +13,7 @@ export BACK_DIR BACK_CORNERS SHIFT_SDC CORNER_LIBS_SS CORNER_LIBS_TT CORNER_LIBS
 BACK_SCRIPTS = flow/settings.tcl flow/back_settings.tcl flow/corners.tcl
 BACK_LIBS = $(CORNER_LIBS_FF) $(CORNER_LIBS_TT)
 
-.PHONY: cts route final gds final-picture port-clock-report clock-tree-report worst-paths slvt-share
+.PHONY: cts route final gds final-picture port-clock-report clock-tree-report worst-paths slvt-share clock-trace
 
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
@@ -106,6 +106,24 @@ worst-paths: $(WORST_PATHS_DB) $(CORNER_LIBS_SS) $(CORNER_LIBS_FF) scripts/worst
 	  cat $$part.txt >> $(WORST_PATHS_REPORT); \
 	done
 	@cat $(WORST_PATHS_REPORT)
+
+# Skew of clk by unit, place and tree depth, and the worst setup paths traced clock
+# pin by clock pin to the last tree cell that launch and capture share, at SS on the
+# sign-off extraction.
+CLOCK_TRACE_DB ?= $(FLOW_DIR)/final.odb
+CLOCK_TRACE_PARASITICS ?= build/signoff/p3p_ransac/parasitics
+CLOCK_TRACE_REPORT ?= build/checks/clock_trace.txt
+CLOCK_TRACE_REGIONS ?=
+
+clock-trace: $(CLOCK_TRACE_DB) $(CORNER_LIBS_SS) scripts/clock_trace.tcl scripts/annotation.tcl
+	@mkdir -p $(dir $(CLOCK_TRACE_REPORT))
+	@rm -f $(CLOCK_TRACE_REPORT)
+	@BACK_CORNERS=ss CLOCK_TRACE_DB=$(CLOCK_TRACE_DB) CLOCK_TRACE_SPEF=$(CLOCK_TRACE_PARASITICS)/SS.spef \
+	  CLOCK_TRACE_REGIONS=$(CLOCK_TRACE_REGIONS) \
+	  CLOCK_TRACE_REPORT=$(CLOCK_TRACE_REPORT) $(PNR_RUN) scripts/clock_trace.tcl > $(basename $(CLOCK_TRACE_REPORT)).log 2>&1 || { \
+	  grep -h '^FAIL' $(basename $(CLOCK_TRACE_REPORT)).log || { echo "FAIL: clock trace stopped"; \
+	  tail -5 $(basename $(CLOCK_TRACE_REPORT)).log; }; exit 1; }
+	@cat $(CLOCK_TRACE_REPORT)
 
 slvt-share: $(FLOW_DIR)/final.odb scripts/slvt_share.py
 	python3 scripts/slvt_share.py $(FLOW_DIR)/final.def

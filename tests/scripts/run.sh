@@ -210,6 +210,25 @@ if [ -s "$flow/final.odb" ]; then
     "${worst_paths[@]}" WORST_PATHS_PARASITICS="$signoff/parasitics" FLOW_SDC="$build/no_paths.sdc"
 fi
 
+# CLOCK TRACE
+# These cases read the routed database through the link of the clock tree cases.
+if [ -s "$flow/final.odb" ]; then
+  clock_trace=(CLOCK_TRACE_DB="$build/final.odb" CLOCK_TRACE_REPORT="$build/clock_trace/report.txt")
+
+  # Parasitics of one data net leave the clock nets unannotated.
+  expect_failure clock_trace_unannotated "FAIL: clock network driver .* has no parasitics" clock-trace \
+    "${clock_trace[@]}" CLOCK_TRACE_PARASITICS="$build/data_net_only"
+
+  # A region line that the reader does not know.
+  printf 'REGIONS 1 ;\n    - regfile ( 0 0 ) ( 10 ) ;\nEND REGIONS\n' > "$build/bad_regions.def"
+  expect_failure clock_trace_bad_region "FAIL: unparsed region line" clock-trace \
+    "${clock_trace[@]}" CLOCK_TRACE_PARASITICS="$signoff/parasitics" CLOCK_TRACE_REGIONS="$build/bad_regions.def"
+
+  # Both clocks false-pathed leave no path to trace.
+  expect_failure clock_trace_none "FAIL: 0 setup paths of clk timed, 20 expected" clock-trace \
+    "${clock_trace[@]}" CLOCK_TRACE_PARASITICS="$signoff/parasitics" FLOW_SDC="$build/no_paths.sdc"
+fi
+
 # ECO COMPARISON
 # These cases compare the 1.0 sign-off run with the ECO's, or with faulty copies of it.
 eco_signoff=${ECO_SIGNOFF:-build/signoff/p3p_ransac_eco}
