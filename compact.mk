@@ -154,6 +154,27 @@ compact-views: $(COMPACT_DIR)/final.odb
 	$(MAKE) views $(COMPACT_AS_FLOW) VIEWS_SIGNOFF=$(COMPACT_SIGNOFF_DIR) REGFILE_REPORT=$(COMPACT_CHECKS)/regfile_report.txt
 	$(PYTHON) scripts/compare_boundary.py $(ECO_DIR)/views_check $(COMPACT_DIR)/views_check \
 	  > $(COMPACT_CHECKS)/boundary_compare.txt; status=$$?; cat $(COMPACT_CHECKS)/boundary_compare.txt; exit $$status
+	$(MAKE) compact-lef-check
+	$(MAKE) -s compact-boundary-2-0 > $(COMPACT_CHECKS)/boundary_compare_2_0.txt; status=$$?; \
+	  cat $(COMPACT_CHECKS)/boundary_compare_2_0.txt; exit $$status
+
+# BOUNDARY AGAINST RELEASE 2.0
+# A later release of the derivative keeps the 2.0 outline, pins and netlist. Its abstract
+# is held to the committed 2.0 table, and every port whose boundary figure moves by more
+# than 20 ps from the committed 2.0 tables is listed.
+COMPACT_LEF_TABLE = runs/compact_2_0_lef.txt
+COMPACT_BOUNDARY_2_0 = runs/compact_2_0_boundary
+
+.PHONY: compact-lef-check compact-boundary-2-0
+
+compact-lef-check: $(COMPACT_DIR)/final.odb
+	$(MAKE) $(COMPACT_DIR)/views/p3p_ransac.lef $(COMPACT_AS_FLOW)
+	$(PYTHON) scripts/compare_lef.py $(COMPACT_DIR)/views/p3p_ransac.lef --check $(COMPACT_LEF_TABLE)
+
+compact-boundary-2-0: $(COMPACT_DIR)/final.odb
+	$(MAKE) $(COMPACT_DIR)/views_check/boundary_ss.tsv $(COMPACT_DIR)/views_check/boundary_ff.tsv $(COMPACT_AS_FLOW) \
+	  VIEWS_SIGNOFF=$(COMPACT_SIGNOFF_DIR)
+	$(PYTHON) scripts/compare_boundary.py $(COMPACT_BOUNDARY_2_0) $(COMPACT_DIR)/views_check --ports 20
 
 # DATABASES OF THE THREE LEVELS
 # The ECO starts from the 1.0 database and the derivative from the ECO's netlist, and each

@@ -473,6 +473,32 @@ expect_failure def_digest_unknown_level "no final DEF for level" def-digest-chec
 expect_failure sram_hold_no_database "cannot read the database" compact-sram-hold-one \
   SRAM_HOLD_TEST_DB="$build/missing.odb"
 
+# The derivative's abstract with the last pose data bit one M4 track north of the 2.0 table.
+compact_lef=${COMPACT_DIR:-build/compact}/views/p3p_ransac.lef
+if [ ! -s "$compact_lef" ]; then
+  echo "CHECK TEST FAIL missing $compact_lef (run make compact-views first)"
+  failures+=("lef_pin_moved")
+else
+  awk '$1 == "PIN" && $2 == "pose_tdata[63]" { moving = 1 }
+       moving && $1 == "RECT" { $3 = sprintf("%.3f", $3 + 0.048); $5 = sprintf("%.3f", $5 + 0.048); moving = 0 }
+       { print }' "$compact_lef" > "$build/moved_pin.lef"
+  if cmp -s "$compact_lef" "$build/moved_pin.lef"; then
+    echo "CHECK TEST FAIL pin move did not apply to $compact_lef"
+    failures+=("lef_pin_moved")
+  else
+    expect_command_failure lef_pin_moved "FAIL pin pose_tdata\[63\] moved by \+0.048 um in y" \
+      python3 scripts/compare_lef.py "$build/moved_pin.lef" --check runs/compact_2_0_lef.txt
+  fi
+fi
+
+# Boundary tables that sampled one port fewer than the committed 2.0 tables.
+mkdir -p "$build/boundary_short"
+awk -F '\t' '!($1 == "port" && $3 == "match_tdata[63]")' runs/compact_2_0_boundary_ss.tsv \
+  > "$build/boundary_short/boundary_ss.tsv"
+cp runs/compact_2_0_boundary_ff.tsv "$build/boundary_short/"
+expect_command_failure boundary_2_0_short "FAIL: ss: the two checks sampled other ports or arcs" \
+  python3 scripts/compare_boundary.py runs/compact_2_0_boundary "$build/boundary_short" --ports 20
+
 if [ ${#failures[@]} -gt 0 ]; then
   echo "check tests failed: ${failures[*]}"
   exit 1
