@@ -112,7 +112,7 @@ check-flow-steps:
 # WHOLE SIGN-OFF
 # From a clean checkout: the flow to GDS, the sign-off command, then the project's own
 # checks of what the command does not measure, for release 1.0, the ECO (1.1) and the
-# compact derivative (2.0). Each level's final DEF is first compared with its digest.
+# compact derivative (2.1). Each level's final DEF is first compared with its digest.
 signoff: gds
 	$(MAKE) def-digest-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS) --out build/signoff/p3p_ransac
@@ -125,5 +125,5 @@ signoff: gds
 	$(MAKE) eco-signoff
 	$(MAKE) eco-register-mutants
 	$(MAKE) eco-mutant-proofs
-	$(MAKE) def-digest-check DIGEST_LEVEL=2.0
+	$(MAKE) def-digest-check DIGEST_LEVEL=2.1
 	$(MAKE) compact-signoff

@@ -443,8 +443,10 @@ outline, and 2.0 is a derivative with its own locked limits (the 1.0 limits
 with ``hresetn`` in the AHB budget and a die of at most 23,000 um2). The RTL,
 bench, ports, pin order, edges and every timing target are those of 1.1. The
 1.0 flow scripts stay as they are, and the derivative has its own floorplan,
-macro, pin, region, placement and repair scripts under ``flow/compact``. The
-clock-tree, routing and finishing stages are the 1.0 scripts.
+macro, pin, region, placement, clock-tree and repair scripts under
+``flow/compact``. The routing and finishing stages are the 1.0 scripts. Release
+2.1 keeps the outline, pins and netlist of 2.0 and replaces its clock tree,
+which was the 1.0 script, and its register-file region.
 
 Outline
 -------
@@ -490,7 +492,7 @@ loads belong to.
 =========================================  ===========  ==================  ==============
 Unit                                       Cells, um2   Region              Region, um2
 =========================================  ===========  ==================  ==============
-``regfile``                                1,321        register-file box   2,375
+``regfile``                                1,321        register-file box   2,266
 three ``fma_lane``                         1,902        east region
 ``sequencer``                              814          east region
 ``fdivsqrt``, ``fcmp``                     420          east region
@@ -509,14 +511,19 @@ fabric strip along the north edge, the east region takes about 5,400 um2 of
 cells at placement, 62%, and the channels the rest. The placement density is
 set to 0.70, the starting utilization, so that the east region can reach its
 share without pushing lane or sequencer cells over the bank column. The
-register-file box is sized from its flops' area with the 1.0 logic factor of
-3.5 and a cap of 55%, 15 points under the placement density as 1.0 kept it:
-``sqrt(373.2 x 3.5 / 0.55)`` = 48.7 um on a side, at the centre of the east
-region, so that the lanes, ``fdivsqrt``, ``fcmp`` and the load port gather
-around it as in 1.0, the load port on the west side toward the channels. The
-operand buses are left to the router on M2 to M7. Only M6 (and M5 and M7
-across it) passes over a bank column, because the macros block M1 to M4, so
-every net between the channels and the east region crosses on those layers.
+register-file box holds the whole register file, flops, read muxes, write logic
+and entry clock gates (1,245.5 um2 on the floorplan), at a fill of 55%:
+``sqrt(1,245.5 / 0.55)`` = 47.6 um on a side, at the centre of the east region,
+so that the lanes, ``fdivsqrt``, ``fcmp`` and the load port gather around it as
+in 1.0, the load port on the west side toward the channels. The placer's cap
+over the box is 65%, which leaves room for the clock tree and repair buffers.
+In 2.0 the box held only the flops, sized from their area with the 1.0 logic
+factor of 3.5 and a cap of 55%; the read muxes then went out to the lanes, the
+box read 10 to 40% on the density map, and the rows south of it and beside the
+bank column were packed to 100%. The operand buses are left to the router on
+M2 to M7. Only M6 (and M5 and M7 across it) passes over a bank column, because
+the macros block M1 to M4, so every net between the channels and the east
+region crosses on those layers.
 
 The region plan was judged at placement and global route:
 
@@ -550,11 +557,53 @@ L, the floor and the hold slack of each macro's inputs at FF on the tree
 stage's database, with and without the hold repair buffers in front of the
 SRAM inputs, and on the routed layout with the sign-off extraction.
 
-The shared clock-tree script builds the tree as in 1.0. In this layout one
-leaf's sinks lay on both sides of the east bank column and broke the clock slew
-limit, so the derivative's repair stage, after routing, gives the sinks of a leaf
-that lie more than 15 um from its buffer a buffer of their own, and repairs hold
-again. The register skew of ``clk`` is 70 ps at SS, against 30 ps in 1.1.
+Release 2.0 built its tree with the 1.0 script. Its register skew of ``clk``
+was 70 ps at SS, against 30 ps in 1.1, and the trace of run r19 names the
+cause: the detailed placer keeps every cell outside a region's group out of
+the region's box, so the register file's 32 entry gates and the gated tree
+buffers under them stood on the edges of the box, up to 28 um from their
+registers, and the latest entries came 50 ps after the register mean. A second
+cause was a leaf across the east bank column, which the repair stage split
+after routing; its far sinks came one buffer later. The worst setup paths lost
+to a longer data path (a high-fanout net rebuffered in the lane's sticky
+logic), not to skew, since launch and capture share the lane's gated tree down
+to one level above the registers.
+
+The derivative's own tree (``flow/compact/cts.tcl``) is built to these targets,
+each read by the project's own reports at SS on the sign-off extraction:
+
+=======================================  ===================================
+Target                                   Value
+=======================================  ===================================
+``clk`` register skew at SS              at most 35 ps
+``clk`` setup at SS                      at least +50 ps
+hold at FF, 8 ps uncertainty             at least 0
+each SRAM's lead at FF                   at or over its floor, at the tree
+                                         stage and routed
+hold buffers                             fewer than 2.0's, counted by stage
+=======================================  ===================================
+
+- The placement regions are removed once the global placement has used them,
+  so that clock, hold and repair buffers stand beside their loads.
+- Each clock gate moves to the centre of the registers it clocks before the
+  tree is built.
+- A leaf spans at most 16 um, under the width of a bank column with its halos
+  (17.8 um), so no leaf wire crosses a macro. The builder's skew limit is 30 ps,
+  the target less its own estimate of what routing adds.
+- Each SRAM has a driver and a buffer of its own. The driver stands beside the
+  tree's root buffer or beside the clock port, whichever is nearer the macro's
+  clock pin, so the point banks and the hypothesis RAM, whose pins face the
+  north edge, are clocked from the port. The buffer stands in the row beside
+  the clock pin, on the side that the pin faces. In 2.0 the bearing banks of
+  banks 0 and 1 had their buffer legalized 37 to 49 um away, because the west
+  channel is the stream slice's region, and bank 0's lead fell under its floor.
+  The script reads each macro's lead and floor at FF and stops if a lead is
+  less than its floor plus 5 ps.
+- Setup is repaired to a margin of 60 ps at the tree stage, for +50 ps at
+  sign-off. In 2.0 the tree stage's estimate of the worst ``clk`` slack was
+  within 0.2 ps of sign-off's.
+- The repair stage after routing splits a leaf only if one breaks the clock
+  slew limit, and repairs hold only after a split.
 
 The flow repairs hold to a margin of 10 ps (the 1.0 setting). The worst hold
 paths of 1.1 are scan links from QN to SI at +8 to +10 ps at FF. The margin

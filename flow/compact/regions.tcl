@@ -11,38 +11,48 @@ proc unit_flops {prefixes} {
   return $flops
 }
 
-proc flop_area {flops} {
+proc cell_area {cells} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set area 0.0
-  foreach inst $flops {
+  foreach inst $cells {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   return $area
 }
 
-proc unit_region {name box flops} {
+proc unit_region {name box cells} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
   set group [odb::dbGroup_create $region $name]
-  foreach inst $flops { $group addInst $inst }
-  puts [format "region %s: %d flops, %.1f um2, box %s" $name [llength $flops] [flop_area $flops] \
+  foreach inst $cells { $group addInst $inst }
+  puts [format "region %s: %d cells, %.1f um2, box %s" $name [llength $cells] [cell_area $cells] \
     [join [lmap value $box { format %.2f $value }] " "]]
 }
 
 # REGISTER FILE
-# Centre of the east region, sized from its scan flops' area with the 1.0 logic factor
-# and capped below the placement density, because the read muxes and operand buses
-# are where the design congests.
-set regfile_flops [unit_flops u_regfile]
-set regfile_side [expr {sqrt([flop_area $regfile_flops] * $regfile_logic_factor / ($regfile_density / 100.0))}]
+# Centre of the east region. The whole register file is held in its box, read muxes,
+# write logic and entry clock gates with the flops, and the box is sized for the
+# plan's fill. With only the flops held, the muxes went to the lanes and left the box
+# at 10 to 40% while the rows south of it packed to 100%. The placer's cap over the
+# box leaves room for the clock tree and repair.
+proc unit_cells {prefix} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first "$prefix." [$inst getName]] == 0} { lappend cells $inst }
+  }
+  return $cells
+}
+
+set regfile_cells [unit_cells u_regfile]
+set regfile_side [expr {sqrt([cell_area $regfile_cells] / $regfile_fill)}]
 set regfile_x [expr {($bank_east + $core_urx - $regfile_side) / 2}]
 set regfile_y [expr {($core_lly + $core_ury - $regfile_side) / 2}]
 set regfile_box [list $regfile_x $regfile_y [expr {$regfile_x + $regfile_side}] [expr {$regfile_y + $regfile_side}]]
-unit_region regfile $regfile_box $regfile_flops
+unit_region regfile $regfile_box $regfile_cells
 create_blockage -region $regfile_box -max_density $regfile_density
 
 # CHANNELS

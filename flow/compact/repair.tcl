@@ -106,10 +106,24 @@ global_route -start_incremental
 repair_design
 
 # HOLD
-# A split leaf clocks its far sinks one buffer later, which costs hold on the paths
-# into them, so hold is repaired again in the functional mode with its case analysis.
+# Hold is repaired again on the routed wires in the functional mode with its case
+# analysis, since a split leaf clocks its far sinks one buffer later and the tree
+# stage judged hold on estimated wires. Only the ends under the margin are mended:
+# padding the ends that meet it narrowly put in about a thousand buffers on scan
+# links for nine ends within 2.3 ps of the margin.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin
+
+# Sign-off takes the register nearest the mean clock arrival as the port budgets'
+# reference, and at ff its choice stood 5.6 ps earlier than the layout tool's (run
+# r19), which took that much hold from the data inputs. Their minimum input delay is
+# lowered here by a margin that covers it.
+set core_inputs [get_ports {match_tdata[*] match_tvalid match_tuser match_tlast pose_tready scan_in[0] scan_in[1]
+  scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set fabric_inputs [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hburst[*]
+  ahb_hprot[*] ahb_hwdata[*] hresetn scan_in[7]}]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] $core_inputs
+set_input_delay {*}[at_mean_arrival hclk] -min [expr {-$port_hold_margin}] $fabric_inputs
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 

@@ -17,7 +17,20 @@ set sampler_units {u_prosac_sampler}
 set sampler_share 0.55               ;# north part of the east channel
 set fabric_units {u_ahb_slave u_cdc_handshake u_cfg_regs}
 set fabric_height 13.5               ;# 390 um2 of cells at about 55% over the strip
-set regfile_density 55               ;# percent, 15 points under the placement density as in 1.0
+set regfile_fill 0.55                ;# cell area of the whole register file over its box
+set regfile_density 65               ;# percent, the placer's cap over the box, with room for clock and repair buffers
 
 # PLACEMENT
 set place_density 0.70
+
+# CLOCK TREE
+# The plan's targets for this floorplan are a register skew of clk of at most 35 ps at
+# SS and every SRAM's lead at or over its floor. The builder's limit stays under the
+# target, since routing adds to the skew that it builds.
+set compact_clock_max_skew 30        ;# ps
+set clock_leaf_span 16               ;# um, under a bank column with its halos (17.8 um)
+set sram_lead_margin 5               ;# ps over each macro's floor at the tree stage
+
+# TIMING REPAIR
+set compact_setup_margin 60          ;# ps, for +50 ps of setup on clk at SS
+set port_hold_margin 8               ;# ps below the inputs' minimum delay, in the repair stage

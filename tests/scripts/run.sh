@@ -465,7 +465,7 @@ expect_failure def_digest_changed "FAIL 1.0 final DEF" def-digest-check DIGEST_D
 
 # The 1.1 and 2.0 digests are held to their own lines, and a level without a line fails.
 expect_failure def_digest_other_level "FAIL 1.1 final DEF" def-digest-check DIGEST_LEVEL=1.1 DIGEST_DEF="$flow/final.def"
-expect_failure def_digest_changed_compact "FAIL 2.0 final DEF" def-digest-check DIGEST_LEVEL=2.0 \
+expect_failure def_digest_changed_compact "FAIL 2.1 final DEF" def-digest-check DIGEST_LEVEL=2.1 \
   DIGEST_DEF="$build/changed_final.def"
 expect_failure def_digest_unknown_level "no final DEF for level" def-digest-check DIGEST_LEVEL=3.0
 

@@ -1,0 +1,241 @@
+source flow/compact/settings.tcl
+source flow/back_settings.tcl
+source flow/corners.tcl
+source flow/scan_lib.tcl
+set flow_dir $env(FLOW_DIR)
+set platform $env(PLATFORM_DIR)
+set_thread_count $env(FLOW_THREADS)
+
+read_db $flow_dir/place.odb
+read_sdc $env(FLOW_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# REGIONS
+# The placement regions of the plan have steered the global placement. The detailed
+# placer keeps every cell outside a region's group out of its box, which put the tree
+# buffers of the register file on the edges of its box, so the regions go before the
+# tree is built, and clock, hold and repair buffers can stand beside their loads.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# CLOCK GATES BY THEIR SINKS
+# Each gate goes to the centre of the registers it clocks. The register file's 32
+# entry gates were placed at the edges of its box, up to 28 um from their registers,
+# and the gate's small output stage then drove that wire to the gated tree: the
+# latest entries came 50 ps after the register mean. The enable paths have over
+# 500 ps of slack, so the longer wire to the enable costs nothing.
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_flop [[[$iterm getInst] getMaster] getName]]} { lappend sinks [$iterm getInst] }
+  }
+  return $sinks
+}
+
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sinks [register_sinks [pin_net $inst GCLK]]
+  if {[llength $sinks] == 0} { error "clock gate [$inst getName] clocks no register" }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $inst setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+  incr moved_gates
+}
+detailed_placement
+puts "clock gates moved to their registers: $moved_gates"
+
+# SRAM CLOCK PINS
+# The SRAM clock pins are taken off the clock before the tree is built, so that the
+# builder does not balance them with the registers. Each gets a branch of its own below.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend srams $inst
+  [$inst findITerm clk] disconnect
+}
+
+# TREE
+# Leaves are kept within a span that fits one channel or one side of a bank column,
+# so that no leaf wire crosses a macro.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $compact_clock_max_skew -max_slew $clock_max_slew -sink_clustering_max_diameter $clock_leaf_span \
+  -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK BRANCHES
+# Each macro is clocked from the clock port's net through a driver and a buffer of its
+# own, so that it leads the registers that drive its inputs. The driver stands beside
+# the tree's root buffer or beside the clock port, whichever is nearer the macro's
+# clock pin, and the buffer in the row beside that pin, on the side that the pin
+# faces. The lead over the macro's earliest input flop is then held to the floor
+# that the plan derives for its own branch delay D at ff, (0.10 D + 30.6) / 0.95,
+# plus a margin for routing.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc tree_root {block} {
+  set port_net [[$block findBTerm clk] getNet]
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_repeater [[$inst getMaster] getName]]} { return $inst }
+  }
+  error "no buffer on the clock port's net"
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set root [tree_root $block]
+set port_net [pin_net $root A]
+set port_box [[$block findBTerm clk] getBBox]
+set port_point [list [$port_box xMin] [expr {[$port_box yMin] - round(2 * $row_height * $dbu)}]]
+set root_point [$root getLocation]
+set master [[ord::get_db] findMaster $sram_clock_buffer]
+set index 0
+foreach sram $srams {
+  set name [$sram getName]
+  set macro_box [$sram getBBox]
+  set pin_box [[$sram findITerm clk] getBBox]
+  set halo [expr {round(($macro_row_halo + $site_width) * $dbu)}]
+  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+    set buffer_x [expr {[$macro_box xMin] - $halo - [$master getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $halo}]
+  }
+  set buffer_y [expr {min([$pin_box yMin], [$macro_box yMax] - round($row_height * $dbu))}]
+  set pin_point [list $buffer_x $buffer_y]
+  set tap [expr {[distance $port_point $pin_point] < [distance $root_point $pin_point] ? "port" : "root"}]
+  set driver_point [expr {$tap eq "port" ? $port_point : $root_point}]
+
+  set driver [odb::dbInst_create $block $master "sram_clock_driver_$index"]
+  $driver setLocation {*}$driver_point
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $port_net
+  set trunk [odb::dbNet_create $block "sram_clock_trunk_$index"]
+  $trunk setSigType CLOCK
+  [$driver findITerm Y] connect $trunk
+
+  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
+  $buffer setLocation {*}$pin_point
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $trunk
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$sram findITerm clk] connect $net
+  dict set sram_branches $name [list $driver $buffer $tap $pin_point]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Lead of each macro at ff against its earliest input flop. The early arrivals carry
+# the constraints' 5% early derate, which is taken out as sign-off's report does.
+proc early_arrival {pin} {
+  return [expr {[get_property [get_pins $pin] arrival_min_rise] / 0.95}]
+}
+
+proc earliest_input_flop {sram} {
+  set earliest ""
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} continue
+    set source [net_source [$iterm getNet]]
+    if {$source eq "" || [string match "*dbBTerm*" $source]} continue
+    set flop [$source getInst]
+    if {![is_flop [[$flop getMaster] getName]]} continue
+    set arrival [early_arrival "[$flop getName]/CLK"]
+    if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+  }
+  if {$earliest eq ""} { error "no input flop found for [$sram getName]" }
+  return $earliest
+}
+
+set short {}
+foreach sram $srams {
+  set name [$sram getName]
+  lassign [dict get $sram_branches $name] driver buffer tap pin_point
+  set branch [early_arrival "$name/clk"]
+  set lead [expr {[earliest_input_flop $sram] - $branch}]
+  set floor [expr {(0.10 * $branch + 30.6) / 0.95}]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  puts [format "sram clock lead: %.1f ps at ff over a floor of %.1f ps, D %.1f ps, %s tap, buffer %.1f um from its aim, %s" \
+    $lead $floor $branch $tap [expr {[distance [list $buffer_x $buffer_y] $pin_point] / double($dbu)}] $name]
+  if {$lead < $floor + $sram_lead_margin} { lappend short $name }
+}
+if {[llength $short] > 0} {
+  error "[llength $short] SRAMs lead their input flops by less than the floor and $sram_lead_margin ps: $short"
+}
+
+# TIMING REPAIR
+# Port budgets count from the mean clock arrival, which the constraints can give only
+# once the tree stands, so they are read again. Setup is repaired to the plan's
+# margin for this layout, since routing and extraction moved the worst slack by
+# under 5 ps in 2.0 and the paths that limit it are the lanes' own logic.
+set ::clock_tree_built 1
+read_sdc $env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -setup_margin $compact_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set sram_hold_buffers 0
+foreach sram $srams {
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { incr sram_hold_buffers }
+  }
+}
+puts "sram inputs behind a buffer: $sram_hold_buffers"
+
+# RESULTS
+report_clock_skew
+foreach corner $corners {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -format slack_only
+  report_checks -path_delay min -scenes $corner -format slack_only
+}
+report_tns
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# SCAN SHIFT HOLD
+# In shift the clock gates are open, the reset synchronizer is bypassed and rst_n is a
+# tester input with a hold check, so hold is repaired once more in that mode. Reading
+# the shift constraints into their own mode drops the functional ones, and the next
+# stage reads those again.
+read_sdc -mode shift $env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $flow_dir/cts.odb
+estimate_parasitics -placement
+report_checks -path_delay min -group_path_count 3 -format end
