@@ -222,9 +222,13 @@ compact-sram-hold-one:
 	SRAM_HOLD_DB=$(SRAM_HOLD_TEST_DB) SRAM_HOLD_LABEL=test SRAM_HOLD_REPORT=$(COMPACT_CHECKS)/sram_hold_test.txt $(SRAM_HOLD_RUN)
 
 # EARLY STATIC IR DROP OF THE DENSER LAYOUT
+# The 1.1 sign-off's workload run has the same netlist, so its activities stand in for
+# the probabilistic ones. An empty COMPACT_EARLY_ACTIVITY goes back to those.
+COMPACT_EARLY_ACTIVITY ?= $(ECO_SIGNOFF_DIR)/activity/activity.tcl
+
 .PHONY: compact-early-ir
 compact-early-ir: $(COMPACT_DIR)/place.odb
-	$(COMPACT_RUN) flow/early_ir.tcl > $(COMPACT_DIR)/early_ir.log 2>&1 || (tail -20 $(COMPACT_DIR)/early_ir.log; exit 1)
+	EARLY_IR_ACTIVITY=$(COMPACT_EARLY_ACTIVITY) $(COMPACT_RUN) flow/early_ir.tcl > $(COMPACT_DIR)/early_ir.log 2>&1 || (tail -20 $(COMPACT_DIR)/early_ir.log; exit 1)
 	$(PNR_IR_SUMMARY) $(COMPACT_DIR)/early_ir.log | tee $(COMPACT_DIR)/early_ir.txt
 
 # LAYOUT PICTURE

@@ -90,7 +90,9 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	  $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(FLOW_LEFS)))
 
 # EARLY STATIC IR DROP
+# The 1.0 estimate was made before any workload run, so it keeps the probabilistic
+# activities whatever the caller's environment names.
 .PHONY: early-ir
 early-ir: $(FLOW_DIR)/place.odb
-	$(PNR_RUN) flow/early_ir.tcl > $(FLOW_DIR)/early_ir.log 2>&1 || (tail -20 $(FLOW_DIR)/early_ir.log; exit 1)
+	EARLY_IR_ACTIVITY= $(PNR_RUN) flow/early_ir.tcl > $(FLOW_DIR)/early_ir.log 2>&1 || (tail -20 $(FLOW_DIR)/early_ir.log; exit 1)
 	$(PNR_IR_SUMMARY) $(FLOW_DIR)/early_ir.log | tee $(FLOW_DIR)/early_ir.txt

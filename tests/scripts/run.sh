@@ -499,6 +499,22 @@ cp runs/compact_2_0_boundary_ff.tsv "$build/boundary_short/"
 expect_command_failure boundary_2_0_short "FAIL: ss: the two checks sampled other ports or arcs" \
   python3 scripts/compare_boundary.py runs/compact_2_0_boundary "$build/boundary_short" --ports 20
 
+# EARLY STATIC IR DROP
+# A workload activity line whose rate is not a number. The derivative's placed database
+# is linked into the test folder and taken as it is (make -o), so that no layout stage runs.
+compact_place=${COMPACT_DIR:-build/compact}/place.odb
+if [ ! -s "$compact_place" ]; then
+  echo "CHECK TEST FAIL missing $compact_place (run make compact-place first)"
+  failures+=("early_ir_garbled")
+else
+  mkdir -p "$build/early_ir"
+  ln -s "$(realpath "$compact_place")" "$build/early_ir/place.odb"
+  printf '%s\n' 'set "::so::activity(ahb_hsel)" {31309 0.0135998}' 'set "::so::activity(ahb_hwrite)" {7827.24x 0.695656}' \
+    > "$build/garbled_activity.tcl"
+  expect_failure early_ir_garbled "garbled_activity.tcl:2: activity line not understood" compact-early-ir \
+    -o "$build/early_ir/place.odb" COMPACT_DIR="$build/early_ir" COMPACT_EARLY_ACTIVITY="$build/garbled_activity.tcl"
+fi
+
 if [ ${#failures[@]} -gt 0 ]; then
   echo "check tests failed: ${failures[*]}"
   exit 1
