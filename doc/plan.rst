@@ -430,8 +430,9 @@ that a run showed:
   the M6 width rule, so each stack is limited to 8 rows (0.60 um pads).
 
 The M8 and M9 straps are 1.6 um wide at a 20 um pitch, in VDD and VSS pairs.
-The early estimate on the placed design is then 1.82% on VDD and 1.98% on VSS,
-and the sign-off run reads the drop at the workload's power.
+The early estimate on the placed design, read against the nominal 0.70 V, is
+then 2.26% on VDD and 1.93% on VSS (run r19), and the sign-off run reads the
+drop at the workload's power.
 
 Compact derivative
 ==================
@@ -587,23 +588,32 @@ hold buffers                             fewer than 2.0's, counted by stage
   so that clock, hold and repair buffers stand beside their loads.
 - Each clock gate moves to the centre of the registers it clocks before the
   tree is built.
+- The result registers of the pose stream and ``irq`` move beside their pins
+  on the east edge, where the plan puts them. With the register file's read
+  muxes held in its box they had followed their data to the box's corner.
 - A leaf spans at most 16 um, under the width of a bank column with its halos
-  (17.8 um), so no leaf wire crosses a macro. The builder's skew limit is 30 ps,
-  the target less its own estimate of what routing adds.
-- Each SRAM has a driver and a buffer of its own. The driver stands beside the
-  tree's root buffer or beside the clock port, whichever is nearer the macro's
-  clock pin, so the point banks and the hypothesis RAM, whose pins face the
-  north edge, are clocked from the port. The buffer stands in the row beside
-  the clock pin, on the side that the pin faces. In 2.0 the bearing banks of
-  banks 0 and 1 had their buffer legalized 37 to 49 um away, because the west
-  channel is the stream slice's region, and bank 0's lead fell under its floor.
-  The script reads each macro's lead and floor at FF and stops if a lead is
-  less than its floor plus 5 ps.
+  (17.8 um), so no leaf wire crosses a macro, and the builder's skew limit is
+  30 ps. A span of 24 um took a fifth fewer clock buffers, but left one bank
+  flop on a leaf of its own 92 um from its parent buffer, which read 40 ps of
+  register skew at SS, and left the SRAMs about 10 ps less lead.
+- Each SRAM has a driver and a buffer of its own. The driver stands beside
+  the clock port, where the clock enters, and the buffer in the row beside the
+  clock pin, on the side that the pin faces. In 2.0 the buffers of banks 0
+  and 1's bearing banks were legalized 37 to 49 um away, because the west
+  channel was the stream slice's region, and bank 0's lead fell under its
+  floor. Drivers beside the tree's root buffer gave the bearing banks 7 to
+  10 ps less lead, and a repeater in the middle of a trunk cost more than the
+  wire it split. The script reads each macro's lead and floor at FF as the
+  SRAM input report does, and stops if a lead is under its floor.
 - Setup is repaired to a margin of 60 ps at the tree stage, for +50 ps at
   sign-off. In 2.0 the tree stage's estimate of the worst ``clk`` slack was
   within 0.2 ps of sign-off's.
-- The repair stage after routing splits a leaf only if one breaks the clock
-  slew limit, and repairs hold only after a split.
+- Hold is repaired only at the ends under the margin, at the tree stage and
+  after routing. Padding the ends that met the margin narrowly put in about a
+  thousand buffers on scan links for nine ends on the routed database.
+- After routing the repair stage lowers the data inputs' minimum delay by
+  8 ps for its hold repair, because sign-off takes a port reference register
+  that stood 5.6 ps earlier at FF than the layout tool's.
 
 The flow repairs hold to a margin of 10 ps (the 1.0 setting). The worst hold
 paths of 1.1 are scan links from QN to SI at +8 to +10 ps at FF. The margin
@@ -616,13 +626,17 @@ Power grid and scan
 
 The grid is the 1.0 grid. The same power in 80% of the core raises the average
 current density by 1.25, so the strap model above gives 10.6 x 1.25 = 13.3 mV,
-or 1.9%, before the run. The early IR run on the placed derivative, with the
-probabilistic activities, reads 4.18% on VDD and 2.98% on VSS, against 2.79%
-and 2.38% for 1.0 with the same script, so the early estimate exceeds the limit
-on VDD. Sign-off reads 1.27% (VSS) and 1.14% (VDD) at the workload's power of
-56.4 mW (run r15), so the grid is kept. The eight chains are
-stitched by location after the first placement, as in 1.0, and come out at
-947 to 949 flops on ``clk`` and 100 on ``hclk``.
+or 1.9%, before the run. The early IR run on the placed 2.0 read 4.18% on VDD,
+against the slow corner's 0.63 V and with probabilistic activities, which run
+r19 traced to two causes. The 3% budget is 21 mV of the nominal 0.70 V, at
+which sign-off reads the drop, and the propagated transition density in the
+lanes' adder trees was about seven times the workload's. The workload run of
+the same netlist exists for the derivative, so its early estimate now takes
+those activities: 1.29% on VDD and 1.45% on VSS for 2.1 (2.41% and 2.26% with
+the probabilistic activities), against sign-off's 1.14% on VDD and 1.27% on
+VSS for 2.0. The eight chains are stitched by location after the first
+placement, as in 1.0, and come out at 947 to 949 flops on ``clk`` and 100 on
+``hclk``.
 
 Targets
 =======
