@@ -589,8 +589,14 @@ hold buffers                             fewer than 2.0's, counted by stage
 - Each clock gate moves to the centre of the registers it clocks before the
   tree is built.
 - The result registers of the pose stream and ``irq`` move beside their pins
-  on the east edge, where the plan puts them. With the register file's read
-  muxes held in its box they had followed their data to the box's corner.
+  on the east edge, where the plan puts them, with the inverters between them
+  and their ports. With the register file's read muxes held in its box they
+  had followed their data to the box's corner. A region at the edge instead
+  changed the first placement, on which the chains are stitched, and added
+  about 400 scan links under the hold margin. Since the chains were stitched
+  before the move, the repair stage after routing puts a buffer beside each
+  register on its scan link, so that the link's wire along the edge does not
+  load the output.
 - A leaf spans at most 16 um, under the width of a bank column with its halos
   (17.8 um), so no leaf wire crosses a macro, and the builder's skew limit is
   30 ps. A span of 24 um took a fifth fewer clock buffers, but left one bank

@@ -23,21 +23,45 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 # RESULT REGISTERS
 # The registers of the pose stream and the interrupt go beside their pins on the east
-# edge. Placed by wire length, with the register file's read muxes held in its box,
-# they followed their data to the box's corner, 95 um from their pins, and the pose
-# outputs came 92 ps later at SS than in 2.0. Holding them in a region at the edge
-# instead changed the first placement, which the scan chains are stitched on, and
-# added about 400 scan links under the hold margin.
+# edge, with the inverters and buffers between them and the port. Placed by wire
+# length, with the register file's read muxes held in its box, they followed their
+# data to the box's corner, 95 um from their pins, and the pose outputs came 92 ps
+# later at SS than in 2.0. Holding them in a region at the edge instead changed the
+# first placement, which the scan chains are stitched on, and added about 400 scan
+# links under the hold margin.
+# The register's output also feeds the next scan flop, so the walk follows the one
+# inverter or buffer among the loads until it reaches the port.
+proc output_cells {inst} {
+  set cells {}
+  set net [pin_net $inst QN]
+  while {$net ne "" && $net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set repeaters {}
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_repeater [[$load getMaster] getName]]} { lappend repeaters $load }
+    }
+    if {[llength $repeaters] != 1} break
+    set load [lindex $repeaters 0]
+    lappend cells $load
+    set net [pin_net $load Y]
+  }
+  return $cells
+}
+
 set moved_results 0
 foreach inst [$block getInsts] {
   if {![regexp $result_registers [$inst getName]]} continue
-  set name [$inst getName]
-  regexp $result_registers $name -> port_name
+  regexp $result_registers [$inst getName] -> port_name
   set pin_box [[$block findBTerm [string map {\\ ""} $port_name]] getBBox]
-  $inst setLocation [expr {[$pin_box xMin] - [[$inst getMaster] getWidth]}] [$pin_box yMin]
+  set x [expr {[$pin_box xMin] - [[$inst getMaster] getWidth]}]
+  foreach cell [list $inst {*}[output_cells $inst]] {
+    $cell setLocation $x [$pin_box yMin]
+  }
   incr moved_results
 }
 if {$moved_results != 68} { error "$moved_results result registers found, 68 expected" }
+
+puts "result registers moved: $moved_results"
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

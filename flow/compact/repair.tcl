@@ -102,6 +102,46 @@ foreach net [$block getNets] {
   }
 }
 
+# SCAN LINKS OF THE RESULT REGISTERS
+# The chains were stitched before the tree stage moved the result registers to the
+# east edge, so a register's output can also run tens of um along the edge to the
+# next flop's scan input. That wire loaded the output and made pose_tdata[0] leave
+# 68 ps later than in 2.0, so every load but the way to the port, the scan input or
+# the hold buffer before it, gets a buffer beside the register.
+# Done here, after routing, it leaves the tree that the SRAM leads were read on.
+proc reaches_port {inst} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    if {![is_repeater [[$inst getMaster] getName]]} { return 0 }
+    set net [pin_net $inst Y]
+    if {$net eq "" || $net eq "NULL"} { return 0 }
+    if {[llength [$net getBTerms]] > 0} { return 1 }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { set next [$iterm getInst] }
+    }
+    if {$next eq ""} { return 0 }
+    set inst $next
+  }
+  return 0
+}
+
+set scan_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp $result_registers [$inst getName]]} continue
+  set scan_inputs {}
+  foreach iterm [[pin_net $inst QN] getITerms] {
+    if {![$iterm isInputSignal] || [reaches_port [$iterm getInst]]} continue
+    lappend scan_inputs "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if {[llength $scan_inputs] == 0} continue
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $scan_link_buffer -load_pins [get_pins $scan_inputs] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name result_scan_$scan_buffers -net_name result_scan_$scan_buffers
+  incr scan_buffers
+}
+puts "scan links of the result registers buffered: $scan_buffers"
+
 global_route -start_incremental
 repair_design
 

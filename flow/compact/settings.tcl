@@ -29,6 +29,7 @@ set place_density 0.70
 # target, since routing adds to the skew that it builds.
 set compact_clock_max_skew 30        ;# ps
 set clock_leaf_span 16               ;# um, under a bank column with its halos (17.8 um)
+set scan_link_buffer BUFx2_ASAP7_75t_L
 set result_registers {^u_pose_emit\.(pose_tdata\\?\[\d+\\?\]|pose_tvalid|pose_tlast|pose_tuser|irq)\$}
 
 # TIMING REPAIR
