@@ -20,19 +20,19 @@ p3p_ransac_compact,bench_cycles,217273
 p3p_ransac_compact,bench_job_cycles,29838
 p3p_ransac_compact,bench_pose_overhead_cycles,94
 p3p_ransac_compact,bench_score_cycles_per_point,5
-p3p_ransac_compact,cell_area_um2,6921.17
+p3p_ransac_compact,cell_area_um2,6943.86
 p3p_ransac_compact,core_area_um2,22105.3
 p3p_ransac_compact,die_area_um2,22757.8
 p3p_ransac_compact,excepted_endpoints,340
 p3p_ransac_compact,exceptions,14
-p3p_ransac_compact,hold_slack_ns,0.009753
+p3p_ransac_compact,hold_slack_ns,0.009827
 p3p_ransac_compact,max_delays_ns,1.176
 p3p_ransac_compact,period_ns,1.176
-p3p_ransac_compact,power_mw,56.0757
-p3p_ransac_compact,setup_slack_ns,0.099701
+p3p_ransac_compact,power_mw,56.1811
+p3p_ransac_compact,setup_slack_ns,0.089208
 p3p_ransac_compact,synth_cells,42930
 p3p_ransac_compact,timed_endpoints,29067
-p3p_ransac_compact,wire_length_um,549896
+p3p_ransac_compact,wire_length_um,555973
 p3p_ransac_eco,bench_cycles,217273
 p3p_ransac_eco,bench_job_cycles,29838
 p3p_ransac_eco,bench_pose_overhead_cycles,94
