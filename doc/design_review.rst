@@ -420,3 +420,121 @@ changed the RTL, a patch's RTL or a layout.
      - ``make eco-unit-test`` and ``make unit-test`` in run r17;
        ``make eco-unit-mutants``: 14 mutants of the FRAME_SIZE decode, all
        caught
+
+Clock tree and regions of release 2.1
+=====================================
+
+Release 2.1 rebuilds the derivative's clock tree and register-file region for its
+own floorplan. E1 to E9 come from the traces of 2.0 in run r19 and from the
+builds of 2.1 that followed. Each is answered by run r20, the sign-off of the
+2.1 layout, unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 25 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - The ``clk`` register skew of 2.0 was 70.2 ps at SS (D8). The detailed
+       placer keeps every cell outside a region's group out of the region's
+       box, so the register file's 32 entry gates and the gated tree buffers
+       under them stood on the box's edges, 13 to 28 um from their registers,
+       and entries 5 and 12 came 48 to 54 ps after the register mean. A leaf
+       split by the repair stage gave one bank flop a seventh level.
+     - The derivative's own tree script removes the regions before the tree,
+       moves each clock gate to the centre of its registers and keeps leaves
+       within 16 um.
+     - ``make clock-trace`` on 2.0 (r19) and 2.1 (r20); clock-tree report:
+       23.5 ps in r20
+   * - E2
+     - moderate
+     - ``clk`` setup fell from +66.9 ps (1.1) to +35.3 ps. The trace shows the
+       lane paths' launch and capture share the lane's gated tree down to one
+       level above the registers, so skew cost them about 8 ps in both
+       layouts; the 31 ps came from the data path, where a high-fanout net of
+       the sticky logic was rebuffered.
+     - Setup is repaired to a 60 ps margin at the tree stage, whose estimate
+       was within 0.2 ps of sign-off's in 2.0.
+     - worst paths and clock trace of r19 and r20: +89.2 ps in r20
+   * - E3
+     - moderate
+     - Bank 0's bearing bank led its input flops by 34.0 ps at FF at the tree
+       stage, under its floor of 44.9 ps (D3). Its clock buffer was legalized
+       49 um from its pin, in the east channel, because the west channel was
+       the stream slice's region.
+     - Each SRAM gets a driver beside the clock port and a buffer in the row
+       beside its pin once the regions are gone; the script reads each lead
+       against its floor as the SRAM input report does and stops under it.
+     - ``make compact-sram-hold``: +4.5 ps over the floor at the least at
+       the tree stage and +10.2 ps routed in r20; the row left
+       ``signoff/pending``
+   * - E4
+     - moderate
+     - The register-file box read 10 to 40% on the density map while the south
+       third of the east region and the column beside the banks were packed,
+       seven 10 um tiles at 100%. Only the register file's flops were held in
+       the box, and its read muxes went to the lanes.
+     - The whole register file is held in a box sized for a 55% fill
+       (47.6 um), with the placer's cap at 65%.
+     - density and congestion maps of the east region (``make compact-maps``):
+       no tile at 100% off the macro, the box at 57 to 70%
+   * - E5
+     - moderate
+     - ``match_tready`` left the 2.0 models 206 to 226 ps later at SS than
+       1.1's. The stream slice's region covered the whole west channel, so
+       its port buffers and the tready driver were placed in the east channel
+       or above the bank columns, and the output crossed the banks twice
+       (239 um of wire against 132 um).
+     - The regions go before the port buffers are placed; every match port
+       cell of 2.1 stands beside its pin.
+     - port timing and boundary comparison with 2.0 (``make
+       compact-boundary-2-0``): 211 to 216 ps earlier than 2.0 at SS
+   * - E6
+     - moderate
+     - With the register file's muxes in its box, the pose stream's result
+       registers followed their data to the box's corner, 95 um from their
+       pins, and the pose outputs came 92 ps later at SS than in 2.0. Holding
+       them in a region at the east edge changed the first placement, on
+       which the chains are stitched, and added about 400 scan links under the
+       hold margin.
+     - The tree script moves the 68 result registers beside their pins, with
+       the inverters on the way to their ports, before the port buffers are
+       placed. The chains were stitched before the move, and a register's
+       scan link along the edge loaded its output (``pose_tdata[0]`` 558 ps at
+       SS), so the repair stage buffers each link beside its register.
+     - boundary comparison with 2.0; hold buffer counts in r20
+   * - E7
+     - minor
+     - Hold repair on the routed database of a 2.1 build put in 984 buffers
+       and 117 resizes for nine ends within 2.3 ps of the 10 ps margin, since
+       it also pads the ends that meet the margin narrowly.
+     - Hold is repaired only at the ends under the margin, at the tree stage
+       and after routing.
+     - hold buffer counts by stage in r20: 29 after routing, 647 in all
+   * - E8
+     - minor
+     - The first 2.1 build met hold at ``match_tdata[40]`` by 2.1 ps at FF in
+       sign-off and by 7.7 ps in the layout tool. Sign-off takes the register
+       nearest the mean clock arrival as the port budgets' reference, and its
+       choice stood 5.6 ps earlier at FF.
+     - The repair stage lowers the data inputs' minimum delay by 8 ps for its
+       hold repair.
+     - sign-off hold of the match stream in r20: +18.6 ps
+   * - E9
+     - minor
+     - The early IR estimate of 2.0 read 4.18% on VDD (D9). It read the drop
+       against the slow corner's 0.63 V, while the 3% budget is 21 mV of the
+       nominal 0.70 V, and its propagated transition density in the lanes'
+       adder trees was about seven times the workload's. The specification
+       allows probabilistic activities only before the workload run exists,
+       and the 1.1 workload run has the derivative's netlist.
+     - The early script reads the drop against 0.70 V and takes a workload
+       run's activities where one exists (the derivative), stopping on a line
+       it cannot read or under 80% coverage.
+     - ``make compact-early-ir`` in r19: 1.29% and 1.45% on 2.1;
+       script-test case with a garbled activity line

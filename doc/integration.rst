@@ -67,8 +67,9 @@ Release 2.0 is the 1.1 function in a die of 171.666 x 132.57 um (22,758 um2),
 20% smaller than 1.1's, laid out again at 70% starting utilization. 1.1 stays
 the macro at the specification's 56% outline; 2.0 departs from it on purpose,
 for die cost, and is signed off against its own locked limits. The 2.0 views
-are built from its database into ``build/compact/views`` by ``make
-compact-views`` and checked as those of 1.0.
+are built into ``build/compact/views`` by ``make compact-views`` at its release
+commit ``43cc969`` and checked as those of 1.0; at later commits that target
+builds release 2.1.
 
 What stays:
 
@@ -102,6 +103,43 @@ What changes:
   static drop read by sign-off is 1.27% (1.10% in 1.1).
 - The scan chains keep their ports and are stitched again by location: 947
   to 949 flops on each ``clk`` chain and 100 on ``hclk``.
+
+Release 2.1 of the compact derivative
+=====================================
+
+Release 2.1 is 2.0 with the derivative's own clock tree and register-file
+region. The function, netlist, die, core, pin positions and layers, supply
+straps and locked limits are those of 2.0, so an SoC floorplan made for 2.0
+takes 2.1 unchanged: ``make compact-lef-check`` holds the 2.1 abstract to a
+table of the 2.0 abstract (254 pins, 268 port shapes), and ``make
+compact-pin-table-check`` holds the routed DEF to the pin table below. The
+views are built into ``build/compact/views`` as before.
+
+What an integrator of 2.0 must take up is the timing models. The clock tree is
+shallower and balanced: ``clk`` insertion at SS is 268.2 ps mean (282.3 in 2.0)
+and 207.8 ps from the bare clock pin (238.3), with a register skew of 23.5 ps
+(70.2). At the models' conditions (``make compact-boundary-2-0``, 2.1 less
+2.0, run r20):
+
+======  =============================  ==========================
+Corner  Arc                            Change, ps
+======  =============================  ==========================
+SS      ``match_tready`` output        -216 to -211 (earlier)
+SS      pose outputs and ``irq``       -198 to +26
+SS      ``pose_tready`` setup, hold    setup +197 to +220, hold -180 to -163
+SS      match data setup and hold      -116 to +98
+SS      AHB                            -49 to +27
+======  =============================  ==========================
+
+The port buffers of both streams and the pose stream's result registers now
+stand beside their pins, so outputs leave earlier. ``pose_tready`` crosses from its pin to the pose
+emitter's control logic and back to the result registers, and asks for more
+setup at the pin; its budget of 470 ps keeps 276 ps at SS. The full
+list is ``runs/r20_boundary_compare_2_0.txt``. Power at the workload is
+56.18 mW (56.39 in 2.0), and the static drop read by sign-off is 1.28% (1.27%
+in 2.0). The scan chains keep their ports and lengths (947 to 949 flops on
+each ``clk`` chain and 100 on ``hclk``), and 63 links of the result registers
+carry a buffer beside the register.
 
 Views
 =====
@@ -207,8 +245,9 @@ matches the DEF. Pin capacitances and drive are in the timing models.
 
 .. include:: pins.rst
 
-The pin table of release 2.0, generated in the same way from the routed DEF of
-run r15:
+The pin table of releases 2.0 and 2.1, generated in the same way from the
+routed DEF of run r15; ``make compact-pin-table-check`` finds the 2.1 DEF of
+run r20 equal to it:
 
 .. include:: pins_compact.rst
 
