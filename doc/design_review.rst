@@ -320,7 +320,7 @@ laid out, each with the run that showed it.
        layout.
      - ``make compact-sram-hold``: routed, every macro meets its floor; at the
        tree stage bank 0's bearing bank misses it (34.0 against 44.9 ps) with
-       +31.8 ps of hold slack, listed in ``signoff/pending``
+       +31.8 ps of hold slack, listed in ``signoff/pending`` until 2.1 (E3)
    * - D4
      - serious
      - Building both outlines with the same stage scripts means editing 1.0's
@@ -359,15 +359,15 @@ laid out, each with the run that showed it.
      - moderate
      - The register skew of ``clk`` grew from 30 to 70 ps at SS in the denser
        layout, and setup fell from +66.9 to +35.3 ps.
-     - None yet: the 1.0 tree script is shared. A tree built with the regions
-       in view is the next step before any further shrink.
-     - clock-tree report and worst paths of r15
+     - None in 2.0, which shared the 1.0 tree script. Release 2.1 has the
+       derivative's own tree (E1, E2).
+     - clock-tree report and worst paths of r15; r20 for 2.1
    * - D9
      - moderate
      - The early IR estimate with probabilistic activities reads 4.18% on VDD
        for the placed derivative (2.79% for 1.0 with the same script).
      - The grid is kept: sign-off reads 1.27% at the workload's power. The
-       early figure is listed as an open item.
+       early figure was traced and the script mended in 2.1 (E9).
      - early IR run and sign-off IR check of r15
 
 Bench round of 1.1
