@@ -29,6 +29,7 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 # later at SS than in 2.0. Holding them in a region at the edge instead changed the
 # first placement, which the scan chains are stitched on, and added about 400 scan
 # links under the hold margin.
+
 # The register's output also feeds the next scan flop, so the walk follows the one
 # inverter or buffer among the loads until it reaches the port.
 proc output_cells {inst} {
@@ -60,7 +61,6 @@ foreach inst [$block getInsts] {
   incr moved_results
 }
 if {$moved_results != 68} { error "$moved_results result registers found, 68 expected" }
-
 puts "result registers moved: $moved_results"
 
 # PORT BUFFERS
@@ -70,8 +70,8 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # Each gate goes to the centre of the registers it clocks. The register file's 32
 # entry gates were placed at the edges of its box, up to 28 um from their registers,
 # and the gate's small output stage then drove that wire to the gated tree: the
-# latest entries came 50 ps after the register mean. The enable paths have over
-# 500 ps of slack, so the longer wire to the enable costs nothing.
+# latest entries came 50 ps after the register mean. The gates' enables keep over
+# 180 ps of setup slack at SS with the longer wire.
 proc register_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
