@@ -2,6 +2,55 @@
 p3p_ransac releases
 ==========================
 
+Release 2.1
+===========
+
+Release 2.1 is the compact derivative with its own clock tree and
+register-file region. The function, netlist, die, pins and locked limits are
+those of 2.0. The derivative's tree script (``flow/compact/cts.tcl``) removes
+the placement regions before the tree, moves each clock gate to the centre of
+its registers, keeps leaves within 16 um, moves the pose stream's result
+registers beside their pins and gives each SRAM a driver at the clock port and
+a buffer beside its pin. The register-file box now holds the whole register
+file at a 55% fill. Against 2.0 (run r20 against r15): register skew of
+``clk`` at SS 23.5 ps (70.2), setup +89.2 ps (+35.3), hold +9.8 ps (+7.4),
+every SRAM's lead at or over its floor at the tree stage and routed, 647 hold
+buffers (1,158), no 10 um tile of the east region at 100% (seven), and 9% less
+wire at 56.18 mW. The SRAM lead row has left ``signoff/pending``, which held
+nothing else and is removed. The early IR estimate reads the drop against the nominal 0.70 V and, for
+the derivative, takes the workload run's activities (1.29% and 1.45%).
+
+Release 2.1 is commit ``99790db``; later commits change only documents,
+records and comments. Its release run r21 built 1.0, 1.1 and 2.1 from a fresh
+clone of that commit with ``make signoff COMPACT_SIGNOFF_FLAGS=--release`` and
+gave SIGNOFF PASS on 1.0, 1.1, the register-block configuration of 1.1 and
+2.1 with the release bars, each with its DEF digest and record compared, and
+every own check and views check passed (``runs/r21_release.rst``). Run r20, on the session's build, wrote the record
+(``runs/r20_compact_2_1.rst``), and the traces of 2.0 that led to the new tree
+are in ``runs/r19_compact_trace.rst``. Release 2.0 stays buildable from its
+release commit ``43cc969``, and its final DEF digest stays in
+``runs/final_def_digest.txt``.
+
+For the integrator
+------------------
+
+- Same abstract as 2.0: ``make compact-lef-check`` holds the 2.1 LEF to a
+  table of the 2.0 LEF, and the pin table is unchanged.
+- New timing models: ``clk`` insertion 268.2 ps at SS (282.3 ps in 2.0);
+  ``match_tready``, the pose outputs and ``irq`` leave up to 216 ps earlier,
+  and ``pose_tready`` asks up to 220 ps more setup at SS
+  (``runs/r20_boundary_compare_2_0.txt``). The integration notes give the
+  table.
+- Function and register map as 1.1.
+
+Open
+----
+
+- The bearing bank of bank 0 leads its input flops by 4.5 ps over its floor
+  at the tree stage (10.2 ps routed), the least of the nine SRAMs.
+- Pose stream setup at SS fell from +350.5 to +275.9 ps, since the pose
+  emitter's control logic stays west of the result registers.
+
 Bench round of 1.1
 ==================
 

@@ -19,3 +19,4 @@ r17,e2f8048 to cf9ee83 (session build),bench round of 1.1: register-block draw (
 r18,cf9ee83,signoff (whole; all records compared; register-block configuration whole),35.3,0,870.3,7.4 (FF),compact: as r16 (final DEF equal to its digest),0,6871.4,48665,make signoff from a clean clone in 91 minutes: SIGNOFF PASS on 1.0 (29) and ECO (30) and the register-block configuration (30) and compact (29); three DEF digests equal; records 19 of 19; own checks and views pass except the compact SRAM lead floor (pending)
 r19,43cc969 (2.0 database) and 7681b7f to f83e02c (session builds),"compact traces (sign-off timing of 2.0 and 1.1 with --only slack,clocks,electrical) and eight builds of 2.1 each judged on sign-off timing",35.3 (2.0),0,912.9 (2.0),7.4 (FF; 2.0),as r15 for 2.0,,6871.4 (2.0),48665 (2.0),"2.0 traced: clk skew 70.2 ps from the register file's entry gates on its box edges and a split leaf; lane paths lose 31 ps to a rebuffered net, not skew; match_tready 226 ps late from port logic pushed out of the west channel; early IR 4.18% from the 0.63 V reference and probabilistic activities. Builds A to H of 2.1: see r19_compact_trace.rst"
 r20,f83e02c (record in 99790db),compact signoff (whole; --record),89.2,0,904.4,9.8 (FF),"compact: global route 1284 edges over the 25% derated capacity by 1384 tracks, none over full capacity; detailed route clean",0,6943.9,49520,"release 2.1 layout: SIGNOFF PASS (28 passed) with the record written; clk skew 23.5 ps at SS; every SRAM lead at or over its floor (+4.5 ps at the tree stage, +10.2 ps routed at the least); 647 hold buffers; power 56.18 mW; IR 1.28%; own checks, views and boundary checks pass; earlier record runs r20a (7681b7f) and r20b (5311965) passed on replaced layouts"
+r21,99790db,signoff (whole; all records compared; compact --release),89.2,0,904.4,9.8 (FF),compact: as r20 (final DEF equal to its digest),0,6943.9,49520,"release 2.1 from a clean clone in 110 minutes: SIGNOFF PASS on 1.0 (29), ECO (30), register-block configuration (30) and 2.1 with the release bars (29); every DEF digest and record (19 of 19) compared; mutant proofs of 1.1 proved; every own check and views check passed, make exit 0; nothing pending"
