@@ -6,7 +6,10 @@ SYNTH_RUN = SYNTH_OUT=$(FLOW_DIR)/synth SYNTH_SDC=$(FLOW_SDC) SYNTH_RTL="$(RTL_F
             taskset -c $(FLOW_CPUS) gatesyn tools/synth.tcl
 ECO_SYNTH_RUN = SYNTH_OUT=$(ECO_DIR)/synth SYNTH_SDC=$(FLOW_SDC) SYNTH_RTL="$(ECO_RTL_FILES)" \
                 taskset -c $(FLOW_CPUS) gatesyn tools/synth.tcl
+GHZ_SYNTH_RUN = SYNTH_OUT=$(GHZ_DIR)/synth SYNTH_SDC=$(GHZ_SDC) SYNTH_RTL="$(ECO_RTL_FILES)" \
+                taskset -c $(FLOW_CPUS) gatesyn tools/synth.tcl
 COUNT_RUN = gatesyn counts $(addprefix --lib ,$(SYNTH_LIBS)) --top p3p_ransac $(FLOW_NETLIST)
+GHZ_COUNT_RUN = gatesyn counts $(addprefix --lib ,$(SYNTH_LIBS)) --top p3p_ransac $(GHZ_NETLIST)
 PNR_RUN = taskset -c $(FLOW_CPUS) laypnr -exit
 
 # A constraint that names nothing is only a warning in the layout tool, so its log is
