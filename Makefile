@@ -9,6 +9,7 @@ include back.mk
 include views.mk
 include eco.mk
 include compact.mk
+include ghz.mk
 include tools/xcheck.mk
 include tools/scan.mk
 include tools/mutant_proofs.mk

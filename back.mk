@@ -39,8 +39,8 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb $(call sums,flow/finish.tcl $(BACK_
 # SRAMs, which stay LEF abstracts. The merge takes the final DEF of the folder given,
 # which the ECO's GDS uses too.
 gds_merge = klayout -zz -r flow/gds.py -rd def_file=$(1)/final.def \
-  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(FLOW_LEFS)" \
-  -rd gds_files="$(CELL_GDS)" -rd out=$@ > $(1)/gds.log 2>&1 || (tail -20 $(1)/gds.log; exit 1)
+  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(or $(3),$(FLOW_LEFS))" \
+  -rd gds_files="$(or $(2),$(CELL_GDS))" -rd out=$@ > $(1)/gds.log 2>&1 || (tail -20 $(1)/gds.log; exit 1)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(call sums,flow/gds.py)
 	$(call gds_merge,$(FLOW_DIR))

@@ -17,11 +17,12 @@ FLOW_SDC ?= constraints/func.sdc
 FLOW_VTS ?= LVT
 LIB_SOURCE = $(PLATFORM_DIR)/lib/NLDM
 LIB_DIR = $(FLOW_DIR)/lib
-CELL_LIBS = $(foreach vt,$(FLOW_VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib \
-              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib \
-              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib \
-              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib \
-              $(LIB_SOURCE)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+vt_cell_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib \
+                 $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib \
+                 $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib \
+                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib \
+                 $(LIB_SOURCE)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+CELL_LIBS = $(call vt_cell_libs,$(FLOW_VTS))
 MACRO_LIBS = $(LIB_SOURCE)/fakeram_256x64.lib $(LIB_SOURCE)/fakeram_256x128.lib
 FLOW_LIBS = $(CELL_LIBS) $(MACRO_LIBS)
 FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

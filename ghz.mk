@@ -1,0 +1,243 @@
+# 1 GHZ SPEED GRADE (RELEASE 3.0)
+# The 1.1 function in the 1.1 outline and pins at 1 GHz on clk. Its netlist is the 1.1
+# RTL synthesized again for a 1.000 ns clock with LVT cells alone. The floorplan is the
+# 1.0 script run in the grade's folder. The later stages are its own, under flow/ghz,
+# since they read both cell flavours: they place SLVT twins by slack up to the cap and
+# keep every repair step to LVT.
+
+GHZ_DIR ?= build/ghz
+GHZ_BACK = $(GHZ_DIR)/back
+GHZ_NETLIST = $(GHZ_DIR)/synth/p3p_ransac.v
+GHZ_SDC = constraints/ghz/func.sdc
+GHZ_SHIFT_SDC = constraints/ghz/shift.sdc
+
+# The layout reads both flavours, synthesis LVT alone.
+GHZ_VTS = LVT SLVT
+GHZ_LIBS = $(call vt_cell_libs,$(GHZ_VTS)) $(MACRO_LIBS)
+GHZ_LEFS = $(filter-out %fakeram_256x64.lef %fakeram_256x128.lef,$(FLOW_LEFS)) \
+           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+           $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+GHZ_CELL_GDS = $(CELL_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GHZ_CORNER_LIBS = CORNER_LIBS_SS="$(GHZ_LIBS)" CORNER_LIBS_TT="$(subst _SS_,_TT_,$(GHZ_LIBS))" \
+                  CORNER_LIBS_FF="$(subst _SS_,_FF_,$(GHZ_LIBS))"
+GHZ_BACK_LIBS = $(subst _SS_,_TT_,$(GHZ_LIBS)) $(subst _SS_,_FF_,$(GHZ_LIBS))
+
+GHZ_ENV = FLOW_DIR=$(GHZ_DIR) BACK_DIR=$(GHZ_BACK) FLOW_NETLIST=$(GHZ_NETLIST) FLOW_SDC=$(GHZ_SDC) \
+          SHIFT_SDC=$(GHZ_SHIFT_SDC) FLOW_LIBS="$(GHZ_LIBS)" FLOW_LEFS="$(GHZ_LEFS)" $(GHZ_CORNER_LIBS)
+GHZ_RUN = $(GHZ_ENV) $(PNR_RUN)
+GHZ_SCRIPTS = flow/ghz/settings.tcl flow/ghz/slvt.tcl flow/settings.tcl flow/scan_lib.tcl
+
+.PHONY: ghz-synth ghz-floorplan ghz-place ghz-cts ghz-route ghz-final ghz-gds
+
+ghz-synth: $(GHZ_NETLIST)
+ghz-floorplan: $(GHZ_DIR)/floorplan.odb
+ghz-place: $(GHZ_DIR)/place.odb
+ghz-cts: $(GHZ_DIR)/cts.odb
+ghz-route: $(GHZ_DIR)/route.odb
+ghz-final: $(GHZ_DIR)/final.odb
+ghz-gds: $(GHZ_DIR)/final.gds
+
+$(call sums,$(GHZ_NETLIST)): $(GHZ_NETLIST)
+$(call sums,$(GHZ_DIR)/floorplan.odb): $(GHZ_DIR)/floorplan.odb
+$(call sums,$(GHZ_DIR)/place.odb): $(GHZ_DIR)/place.odb
+$(call sums,$(GHZ_DIR)/cts.odb): $(GHZ_DIR)/cts.odb
+$(call sums,$(GHZ_DIR)/detail_route.odb): $(GHZ_DIR)/detail_route.odb
+$(call sums,$(GHZ_DIR)/route.odb): $(GHZ_DIR)/route.odb
+$(call sums,$(GHZ_DIR)/final.odb): $(GHZ_DIR)/final.odb
+
+# SYNTHESIS
+$(GHZ_NETLIST): $(call sums,$(ECO_RTL_FILES) $(GHZ_SDC) tools/synth.tcl flow/settings.tcl) $(FLOW_LIBS)
+	mkdir -p $(GHZ_DIR)/synth
+	$(GHZ_SYNTH_RUN) > $(GHZ_DIR)/synth/synth.log 2>&1 || (tail -20 $(GHZ_DIR)/synth/synth.log; exit 1)
+	$(GHZ_COUNT_RUN) > $(GHZ_DIR)/synth/cells.txt
+
+# LAYOUT
+$(GHZ_DIR)/floorplan.odb: $(call sums,$(GHZ_NETLIST) $(GHZ_SDC) flow/settings.tcl flow/read_design.tcl \
+                            flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_lib.tcl \
+                            flow/scan_swap.tcl) $(GHZ_LIBS)
+	mkdir -p $(GHZ_BACK)
+	$(GHZ_RUN) flow/floorplan.tcl > $(GHZ_DIR)/floorplan.log 2>&1 || (tail -20 $(GHZ_DIR)/floorplan.log; exit 1)
+	$(PNR_LOG_CHECK) $(GHZ_DIR)/floorplan.log
+
+$(GHZ_DIR)/place.odb: $(call sums,$(GHZ_DIR)/floorplan.odb $(GHZ_SCRIPTS) flow/ghz/place.tcl flow/scan_stitch.tcl)
+	$(GHZ_RUN) flow/ghz/place.tcl > $(GHZ_DIR)/place.log 2>&1 || (tail -20 $(GHZ_DIR)/place.log; exit 1)
+	$(PNR_LOG_CHECK) $(GHZ_DIR)/place.log
+
+$(GHZ_DIR)/cts.odb: $(call sums,$(GHZ_DIR)/place.odb $(GHZ_SHIFT_SDC) flow/ghz/cts.tcl $(GHZ_SCRIPTS) \
+                        $(BACK_SCRIPTS)) $(GHZ_BACK_LIBS)
+	$(GHZ_RUN) flow/ghz/cts.tcl > $(GHZ_DIR)/cts.log 2>&1 || (tail -20 $(GHZ_DIR)/cts.log; exit 1)
+	$(PNR_LOG_CHECK) $(GHZ_DIR)/cts.log
+
+# The routing stage writes route.odb, which is kept as detail_route.odb. The repair
+# stage mends what routing leaves and writes the route.odb that finishing reads.
+$(GHZ_DIR)/detail_route.odb: $(call sums,$(GHZ_DIR)/cts.odb flow/ghz/route.tcl $(GHZ_SCRIPTS) $(BACK_SCRIPTS)) \
+                                 $(GHZ_BACK_LIBS)
+	$(GHZ_RUN) flow/ghz/route.tcl > $(GHZ_DIR)/route.log 2>&1 || (tail -20 $(GHZ_DIR)/route.log; exit 1)
+	$(PNR_LOG_CHECK) $(GHZ_DIR)/route.log
+	mv $(GHZ_DIR)/route.odb $@
+
+$(GHZ_DIR)/route.odb: $(call sums,$(GHZ_DIR)/detail_route.odb flow/ghz/repair.tcl $(GHZ_SCRIPTS) \
+                          $(BACK_SCRIPTS)) $(GHZ_BACK_LIBS)
+	$(GHZ_RUN) flow/ghz/repair.tcl > $(GHZ_DIR)/repair.log 2>&1 || (tail -20 $(GHZ_DIR)/repair.log; exit 1)
+	$(PNR_LOG_CHECK) $(GHZ_DIR)/repair.log
+
+$(GHZ_DIR)/final.odb: $(call sums,$(GHZ_DIR)/route.odb flow/ghz/finish.tcl $(GHZ_SCRIPTS) $(BACK_SCRIPTS)) $(GHZ_BACK_LIBS)
+	$(GHZ_RUN) flow/ghz/finish.tcl > $(GHZ_DIR)/finish.log 2>&1 || (tail -20 $(GHZ_DIR)/finish.log; exit 1)
+	$(PNR_LOG_CHECK) $(GHZ_DIR)/finish.log
+
+$(GHZ_DIR)/final.def $(GHZ_DIR)/final.v $(GHZ_DIR)/p3p_ransac.scandef: $(GHZ_DIR)/final.odb ;
+$(GHZ_DIR)/place.def $(GHZ_DIR)/place.v: $(GHZ_DIR)/place.odb ;
+
+$(GHZ_DIR)/final.gds: $(call sums,$(GHZ_DIR)/final.odb flow/gds.py)
+	$(call gds_merge,$(GHZ_DIR),$(GHZ_CELL_GDS),$(GHZ_LEFS))
+
+# FLOORPLAN AND SCAN TARGETS OF THE GRADE
+# The 1.0 outline, with the grade's settings and both cell flavours.
+GHZ_CELL_LEFS = $(filter-out %tech_1x_201209.lef,$(GHZ_LEFS))
+
+.PHONY: ghz-check-floorplan ghz-equiv ghz-early ghz-bench-check
+ghz-check-floorplan: $(GHZ_DIR)/place.odb
+	$(PYTHON) scripts/check_floorplan.py $(GHZ_DIR)/place.def --scandef $(GHZ_DIR)/p3p_ransac.scandef \
+	  --settings flow/ghz/settings.tcl --floorplan $(GHZ_DIR)/floorplan.def $(addprefix --lef ,$(GHZ_CELL_LEFS))
+
+# The placed netlist, SLVT twins included, against the 1.1 RTL with the hints of the
+# grade's synthesis.
+ghz-equiv: $(GHZ_DIR)/place.odb
+	$(MAKE) equiv FLOW_DIR=$(GHZ_DIR) LIB_DIR=$(LIB_DIR) FLOW_VTS="$(GHZ_VTS)" RTL_FILES="$(ECO_RTL_FILES)" \
+	  EQUIV_HINTS=$(realpath $(GHZ_DIR))/synth/stages -o $(GHZ_DIR)/place.odb
+
+GHZ_SIGNOFF_CONFIG = signoff/p3p_ransac_1ghz.toml
+GHZ_SIGNOFF_DIR = build/signoff/p3p_ransac_1ghz
+GHZ_SIGNOFF_FLAGS ?=
+GHZ_CHECKS = $(GHZ_DIR)/checks
+
+ghz-early: $(GHZ_DIR)/place.odb
+	signoff run $(GHZ_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D ghz=$(GHZ_DIR) --early $(GHZ_DIR)/place.def \
+	  --out build/signoff/ghz_early
+
+ghz-bench-check: $(ECO_STAMP)
+	signoff run $(GHZ_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/ghz_ci
+
+# SLVT SHARE BY STAGE
+# The project's own count on the placed, tree-stage and final layouts.
+.PHONY: ghz-slvt-share
+ghz-slvt-share: $(GHZ_DIR)/final.odb
+	@for stage in place cts final; do \
+	  printf '%-6s ' $$stage; $(PYTHON) scripts/slvt_share.py $(GHZ_DIR)/$$stage.def || exit 1; \
+	done
+
+# SIGN-OFF OF THE GRADE
+# The own checks and the views are made with -k, so that a check listed in
+# signoff/pending does not keep the others from running; make still fails on it.
+# The 1.0 targets serve the grade with its own files, taken as they are (make -o), so
+# that no 1.0 rule rebuilds them in its folder.
+GHZ_RESULTS = final.odb final.def final.v final.gds p3p_ransac.scandef route.odb detail_route.odb cts.odb \
+              place.odb place.def floorplan.odb synth/p3p_ransac.v
+GHZ_AS_FLOW = FLOW_DIR=$(GHZ_DIR) LIB_DIR=$(LIB_DIR) BACK_DIR=$(GHZ_CHECKS) FLOW_NETLIST=$(GHZ_NETLIST) \
+              FLOW_VTS="$(GHZ_VTS)" FLOW_SDC=$(GHZ_SDC) SHIFT_SDC=$(GHZ_SHIFT_SDC) \
+              $(addprefix -o $(GHZ_DIR)/,$(GHZ_RESULTS))
+
+.PHONY: ghz-signoff ghz-checks ghz-views ghz-sram-hold ghz-picture ghz-slvt-picture
+
+ghz-signoff: $(GHZ_DIR)/final.gds
+	signoff run $(GHZ_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D ghz=$(GHZ_DIR) $(GHZ_SIGNOFF_FLAGS) --out $(GHZ_SIGNOFF_DIR)
+	$(MAKE) -k ghz-checks ghz-views
+
+GHZ_SRAM_HOLD_RUN = BACK_CORNERS=ff $(GHZ_ENV) $(PNR_RUN) scripts/sram_hold.tcl
+
+ghz-sram-hold: $(GHZ_DIR)/final.odb
+	mkdir -p $(GHZ_CHECKS)
+	SRAM_HOLD_DB=$(GHZ_DIR)/cts.odb SRAM_HOLD_UNREPAIRED=1 SRAM_HOLD_LABEL="tree stage, hold repair buffers taken off" \
+	  SRAM_HOLD_REPORT=$(GHZ_CHECKS)/sram_hold_tree_unrepaired.txt $(GHZ_SRAM_HOLD_RUN) > $(GHZ_CHECKS)/sram_hold_1.log 2>&1; \
+	  status1=$$?; \
+	SRAM_HOLD_DB=$(GHZ_DIR)/cts.odb SRAM_HOLD_LABEL="tree stage after hold repair" \
+	  SRAM_HOLD_REPORT=$(GHZ_CHECKS)/sram_hold_tree.txt $(GHZ_SRAM_HOLD_RUN) > $(GHZ_CHECKS)/sram_hold_2.log 2>&1; \
+	  status2=$$?; \
+	SRAM_HOLD_DB=$(GHZ_DIR)/final.odb SRAM_HOLD_SPEF=$(GHZ_SIGNOFF_DIR)/parasitics/FF.spef \
+	  SRAM_HOLD_LABEL="routed, sign-off extraction" SRAM_HOLD_REPORT=$(GHZ_CHECKS)/sram_hold_routed.txt \
+	  $(GHZ_SRAM_HOLD_RUN) > $(GHZ_CHECKS)/sram_hold_3.log 2>&1; status3=$$?; \
+	cat $(GHZ_CHECKS)/sram_hold_tree_unrepaired.txt $(GHZ_CHECKS)/sram_hold_tree.txt $(GHZ_CHECKS)/sram_hold_routed.txt; \
+	grep -h '^FAIL' $(GHZ_CHECKS)/sram_hold_[123].log; \
+	[ $$status1 -eq 0 ] && [ $$status2 -eq 0 ] && [ $$status3 -eq 0 ]
+
+ghz-checks: $(GHZ_DIR)/final.odb
+	$(MAKE) ghz-check-floorplan
+	$(MAKE) scan-shift SCAN_NETLIST=$(GHZ_DIR)/final.v SCAN_DEF=$(GHZ_DIR)/p3p_ransac.scandef SCAN_DIR=$(GHZ_CHECKS)/scan
+	$(MAKE) regfile-report REGFILE_DB=$(GHZ_DIR)/final.odb REGFILE_PARASITICS=$(GHZ_SIGNOFF_DIR)/parasitics \
+	  REGFILE_NETLIST=$(GHZ_NETLIST) REGFILE_REPORT=$(GHZ_CHECKS)/regfile_report.txt $(GHZ_AS_FLOW)
+	$(MAKE) clock-tree-report CLOCK_TREE_DB=$(GHZ_DIR)/final.odb CLOCK_TREE_PARASITICS=$(GHZ_SIGNOFF_DIR)/parasitics \
+	  CLOCK_TREE_REPORT=$(GHZ_CHECKS)/clock_tree_report.txt $(GHZ_AS_FLOW)
+	$(MAKE) port-clock-report $(GHZ_AS_FLOW)
+	$(MAKE) ghz-slvt-share
+	$(MAKE) pin-table-check $(GHZ_AS_FLOW)
+	$(MAKE) worst-paths WORST_PATHS_DB=$(GHZ_DIR)/final.odb WORST_PATHS_PARASITICS=$(GHZ_SIGNOFF_DIR)/parasitics \
+	  WORST_PATHS_REPORT=$(GHZ_CHECKS)/worst_paths.txt $(GHZ_AS_FLOW)
+	$(PYTHON) scripts/eco_compare.py --new-layout $(ECO_SIGNOFF_DIR) $(GHZ_SIGNOFF_DIR) > $(GHZ_CHECKS)/compare.rst; \
+	  status=$$?; cat $(GHZ_CHECKS)/compare.rst; exit $$status
+	$(MAKE) ghz-sram-hold
+
+ghz-views: $(GHZ_DIR)/final.odb
+	$(MAKE) views $(GHZ_AS_FLOW) VIEWS_SIGNOFF=$(GHZ_SIGNOFF_DIR) REGFILE_REPORT=$(GHZ_CHECKS)/regfile_report.txt
+	$(MAKE) ghz-lef-check
+	$(MAKE) -s ghz-boundary-1-1 > $(GHZ_CHECKS)/boundary_compare_1_1.txt; status=$$?; \
+	  cat $(GHZ_CHECKS)/boundary_compare_1_1.txt; exit $$status
+
+# BOUNDARY AGAINST RELEASE 1.1
+# The grade keeps the 1.1 outline and pins. Its abstract is held to a committed table of
+# the 1.1 abstract, and every port whose boundary figure moves by more than 20 ps from
+# the committed 1.1 tables is listed.
+GHZ_LEF_TABLE = runs/eco_1_1_lef.txt
+GHZ_BOUNDARY_1_1 = runs/eco_1_1_boundary
+
+.PHONY: ghz-lef-check ghz-boundary-1-1
+
+ghz-lef-check: $(GHZ_DIR)/final.odb
+	$(MAKE) $(GHZ_DIR)/views/p3p_ransac.lef $(GHZ_AS_FLOW)
+	$(PYTHON) scripts/compare_lef.py $(GHZ_DIR)/views/p3p_ransac.lef --check $(GHZ_LEF_TABLE)
+
+ghz-boundary-1-1: $(GHZ_DIR)/final.odb
+	$(MAKE) $(GHZ_DIR)/views_check/boundary_ss.tsv $(GHZ_DIR)/views_check/boundary_ff.tsv $(GHZ_AS_FLOW) \
+	  VIEWS_SIGNOFF=$(GHZ_SIGNOFF_DIR)
+	$(PYTHON) scripts/compare_boundary.py $(GHZ_BOUNDARY_1_1) $(GHZ_DIR)/views_check --ports 20
+
+# LAYOUT AND SLVT PICTURES
+ghz-picture: $(GHZ_DIR)/final.odb
+	mkdir -p $(GHZ_CHECKS)
+	FLOW_DIR=$(GHZ_DIR) FLOW_LEFS="$(GHZ_LEFS)" PICTURE=$(GHZ_CHECKS)/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/compact/picture.tcl > $(GHZ_CHECKS)/picture.log 2>&1
+	test -s $(GHZ_CHECKS)/layout.png
+
+ghz-slvt-picture: $(GHZ_DIR)/final.odb
+	mkdir -p $(GHZ_CHECKS)
+	FLOW_DIR=$(GHZ_DIR) FLOW_LEFS="$(GHZ_LEFS)" PICTURE=$(GHZ_CHECKS)/slvt.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -exit flow/ghz/slvt_picture.tcl > $(GHZ_CHECKS)/slvt_picture.log 2>&1
+	test -s $(GHZ_CHECKS)/slvt.png
+
+# TRACE OF 1.1 AT 1 GHZ
+# The 1.1 routed database, unchanged, timed by sign-off at the grade's constraints, and
+# the project's trace of its failing ends by unit, the cells of their cones against the
+# SLVT cap, and hold at FF, on that sign-off extraction. The database is no
+# prerequisite, since with both flavours the libraries are new to the stages that made
+# it and make would build it again. The script fails when it is missing.
+GHZ_TRACE_DB ?= $(ECO_DIR)/final.odb
+GHZ_TRACE_SIGNOFF = build/signoff/ghz_trace
+GHZ_TRACE_REPORT ?= $(GHZ_CHECKS)/trace_1_1.txt
+GHZ_TRACE_PART = $(basename $(GHZ_TRACE_REPORT))
+
+.PHONY: ghz-trace-signoff ghz-trace
+ghz-trace-signoff: $(ECO_DIR)/final.gds
+	signoff run $(GHZ_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D ghz=$(ECO_DIR) --only slack,clocks --out $(GHZ_TRACE_SIGNOFF)
+
+ghz-trace: $(GHZ_LIBS) $(GHZ_BACK_LIBS) scripts/ghz_trace.tcl scripts/annotation.tcl
+	@mkdir -p $(dir $(GHZ_TRACE_REPORT))
+	@rm -f $(GHZ_TRACE_REPORT)
+	@for corner in SS FF; do \
+	  part=$(GHZ_TRACE_PART)_$$corner; rm -f $$part.txt; \
+	  BACK_CORNERS=$$(echo $$corner | tr A-Z a-z) GHZ_TRACE_DB=$(GHZ_TRACE_DB) \
+	  GHZ_TRACE_SPEF=$(GHZ_TRACE_SIGNOFF)/parasitics/$$corner.spef GHZ_TRACE_REPORT=$$part.txt \
+	    $(GHZ_RUN) scripts/ghz_trace.tcl > $$part.log 2>&1 || { \
+	    grep -h '^FAIL' $$part.log || { echo "FAIL: 1 GHz trace stopped at $$corner"; tail -5 $$part.log; }; \
+	    exit 1; }; \
+	  cat $$part.txt >> $(GHZ_TRACE_REPORT); \
+	done
+	@cat $(GHZ_TRACE_REPORT)
