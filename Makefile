@@ -14,7 +14,7 @@ include tools/xcheck.mk
 include tools/scan.mk
 include tools/mutant_proofs.mk
 
-.PHONY: all check check-steps check-sim-steps check-flow-steps model-test gen-test unit-test ucode ucode-check bench-check early regfile-report \
+.PHONY: all check check-steps check-sim-steps check-flow-steps check-grade-steps model-test gen-test unit-test ucode ucode-check bench-check early regfile-report \
         pin-table pin-table-check check-scripts-test signoff
 
 all: place
@@ -92,12 +92,14 @@ early: $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/place.def --out build/signoff/early
 
 # The simulation steps need only the sources, and the layout steps only the flow, so CI
-# runs the two lists side by side once the 1.1 sources have been made.
+# runs the lists side by side once the 1.1 sources and the libraries have been made.
+# The 1 GHz grade's layout steps are a list of their own.
 CHECK_SIM_STEPS = model-test gen-test ucode-check unit-test bench-check eco-model-test eco-unit-test eco-bench-check \
-                  compact-bench-check xcheck
+                  compact-bench-check ghz-bench-check xcheck
 CHECK_FLOW_STEPS = place equiv early check-floorplan scan-shift compact-place compact-equiv compact-early \
                    compact-check-floorplan
-CHECK_STEPS = $(CHECK_SIM_STEPS) $(CHECK_FLOW_STEPS)
+CHECK_GRADE_STEPS = ghz-place ghz-equiv ghz-early ghz-check-floorplan
+CHECK_STEPS = $(CHECK_SIM_STEPS) $(CHECK_FLOW_STEPS) $(CHECK_GRADE_STEPS)
 
 check: $(CHECK_STEPS)
 
@@ -110,10 +112,14 @@ check-sim-steps:
 check-flow-steps:
 	@echo $(CHECK_FLOW_STEPS)
 
+check-grade-steps:
+	@echo $(CHECK_GRADE_STEPS)
+
 # WHOLE SIGN-OFF
 # From a clean checkout: the flow to GDS, the sign-off command, then the project's own
-# checks of what the command does not measure, for release 1.0, the ECO (1.1) and the
-# compact derivative (2.1). Each level's final DEF is first compared with its digest.
+# checks of what the command does not measure, for release 1.0, the ECO (1.1), the
+# compact derivative (2.1) and the 1 GHz grade (3.0). Each level's final DEF is first
+# compared with its digest.
 signoff: gds
 	$(MAKE) def-digest-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS) --out build/signoff/p3p_ransac
@@ -128,3 +134,5 @@ signoff: gds
 	$(MAKE) eco-mutant-proofs
 	$(MAKE) def-digest-check DIGEST_LEVEL=2.1
 	$(MAKE) compact-signoff
+	$(MAKE) def-digest-check DIGEST_LEVEL=3.0
+	$(MAKE) ghz-signoff

@@ -27,7 +27,10 @@ GHZ_ENV = FLOW_DIR=$(GHZ_DIR) BACK_DIR=$(GHZ_BACK) FLOW_NETLIST=$(GHZ_NETLIST) F
 GHZ_RUN = $(GHZ_ENV) $(PNR_RUN)
 GHZ_SCRIPTS = flow/ghz/settings.tcl flow/ghz/slvt.tcl flow/settings.tcl flow/scan_lib.tcl
 
-.PHONY: ghz-synth ghz-floorplan ghz-place ghz-cts ghz-route ghz-final ghz-gds
+.PHONY: ghz-libs ghz-synth ghz-floorplan ghz-place ghz-cts ghz-route ghz-final ghz-gds
+
+# Every library copy that the levels read, made once before steps run side by side.
+ghz-libs: $(GHZ_LIBS) $(GHZ_BACK_LIBS)
 
 ghz-synth: $(GHZ_NETLIST)
 ghz-floorplan: $(GHZ_DIR)/floorplan.odb
@@ -111,12 +114,19 @@ GHZ_SIGNOFF_DIR = build/signoff/p3p_ransac_1ghz
 GHZ_SIGNOFF_FLAGS ?=
 GHZ_CHECKS = $(GHZ_DIR)/checks
 
-ghz-early: $(GHZ_DIR)/place.odb
+ghz-early: $(GHZ_DIR)/place.odb $(GHZ_DIR)/design.json
 	signoff run $(GHZ_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D ghz=$(GHZ_DIR) --early $(GHZ_DIR)/place.def \
 	  --out build/signoff/ghz_early
 
-ghz-bench-check: $(ECO_STAMP)
+ghz-bench-check: $(ECO_STAMP) $(GHZ_DIR)/design.json
 	signoff run $(GHZ_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/ghz_ci
+
+# The grade's design description is the 1.1 one with the grade's clock and flow.
+$(GHZ_DIR)/design.json: eco/design.json
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["clocks"][0].update(period_ns=1.0, target_ns=1.0); d["flow"] = {"config": "ghz.mk", "sdc": ["$(GHZ_SDC)"]}; \
+	  assert d["clocks"][0]["port"] == "clk"; json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
 
 # SLVT SHARE BY STAGE
 # The project's own count on the placed, tree-stage and final layouts.
@@ -139,7 +149,7 @@ GHZ_AS_FLOW = FLOW_DIR=$(GHZ_DIR) LIB_DIR=$(LIB_DIR) BACK_DIR=$(GHZ_CHECKS) FLOW
 
 .PHONY: ghz-signoff ghz-checks ghz-views ghz-sram-hold ghz-picture ghz-slvt-picture
 
-ghz-signoff: $(GHZ_DIR)/final.gds
+ghz-signoff: $(GHZ_DIR)/final.gds $(GHZ_DIR)/design.json
 	signoff run $(GHZ_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D ghz=$(GHZ_DIR) $(GHZ_SIGNOFF_FLAGS) --out $(GHZ_SIGNOFF_DIR)
 	$(MAKE) -k ghz-checks ghz-views
 
@@ -172,9 +182,10 @@ ghz-checks: $(GHZ_DIR)/final.odb
 	$(MAKE) pin-table-check $(GHZ_AS_FLOW)
 	$(MAKE) worst-paths WORST_PATHS_DB=$(GHZ_DIR)/final.odb WORST_PATHS_PARASITICS=$(GHZ_SIGNOFF_DIR)/parasitics \
 	  WORST_PATHS_REPORT=$(GHZ_CHECKS)/worst_paths.txt $(GHZ_AS_FLOW)
+	$(MAKE) ghz-picture ghz-slvt-picture
+	$(MAKE) ghz-sram-hold
 	$(PYTHON) scripts/eco_compare.py --new-layout $(ECO_SIGNOFF_DIR) $(GHZ_SIGNOFF_DIR) > $(GHZ_CHECKS)/compare.rst; \
 	  status=$$?; cat $(GHZ_CHECKS)/compare.rst; exit $$status
-	$(MAKE) ghz-sram-hold
 
 ghz-views: $(GHZ_DIR)/final.odb
 	$(MAKE) views $(GHZ_AS_FLOW) VIEWS_SIGNOFF=$(GHZ_SIGNOFF_DIR) REGFILE_REPORT=$(GHZ_CHECKS)/regfile_report.txt
@@ -225,7 +236,7 @@ GHZ_TRACE_REPORT ?= $(GHZ_CHECKS)/trace_1_1.txt
 GHZ_TRACE_PART = $(basename $(GHZ_TRACE_REPORT))
 
 .PHONY: ghz-trace-signoff ghz-trace
-ghz-trace-signoff: $(ECO_DIR)/final.gds
+ghz-trace-signoff: $(ECO_DIR)/final.gds $(GHZ_DIR)/design.json
 	signoff run $(GHZ_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D ghz=$(ECO_DIR) --only slack,clocks --out $(GHZ_TRACE_SIGNOFF)
 
 ghz-trace: $(GHZ_LIBS) $(GHZ_BACK_LIBS) scripts/ghz_trace.tcl scripts/annotation.tcl
@@ -240,4 +251,10 @@ ghz-trace: $(GHZ_LIBS) $(GHZ_BACK_LIBS) scripts/ghz_trace.tcl scripts/annotation
 	    exit 1; }; \
 	  cat $$part.txt >> $(GHZ_TRACE_REPORT); \
 	done
+	@rm -f $(GHZ_TRACE_PART)_sram.txt
+	@SRAM_HOLD_DB=$(GHZ_TRACE_DB) SRAM_HOLD_SPEF=$(GHZ_TRACE_SIGNOFF)/parasitics/FF.spef \
+	  SRAM_HOLD_LABEL="1.1 routed, at the grade's constraints, sign-off extraction" \
+	  SRAM_HOLD_REPORT=$(GHZ_TRACE_PART)_sram.txt $(GHZ_SRAM_HOLD_RUN) > $(GHZ_TRACE_PART)_sram.log 2>&1; \
+	  test -s $(GHZ_TRACE_PART)_sram.txt || { echo "FAIL: no SRAM input report"; tail -5 $(GHZ_TRACE_PART)_sram.log; exit 1; }
+	@{ echo; cat $(GHZ_TRACE_PART)_sram.txt; grep -h '^FAIL' $(GHZ_TRACE_PART)_sram.log; } >> $(GHZ_TRACE_REPORT)
 	@cat $(GHZ_TRACE_REPORT)

@@ -644,6 +644,98 @@ VSS for 2.0. The eight chains are stitched by location after the first
 placement, as in 1.0, and come out at 947 to 949 flops on ``clk`` and 100 on
 ``hclk``.
 
+Speed grade 3.0: 1 GHz
+======================
+
+Release 3.0 is the 1.1 function, bench and cycle counts at 1 GHz on ``clk``,
+in the outline and pins of 1.1, so that a faster SoC bin can take the same
+footprint. Its level is ``p3p_ransac_1ghz`` with its own locked limits: ``clk``
+at 1.000 ns with the same uncertainties, ``hclk`` and the shift mode as
+before, and every port budget as the specification gives it. The core side of
+each interface therefore loses 176 ps. The SRAM power figures of the IR-drop
+limit are the specification's scaled with frequency, 2.36 and 4.12 mW. The
+constraints of the grade (``constraints/ghz``) derive every figure that came
+from 1.176 ns again at 1.000 ns: the bound on ``rst_n`` and on the crossings
+is one core period, and the scan ports get half of one (500 ps).
+
+The netlist is the 1.1 RTL synthesized again for 1.000 ns with LVT cells
+alone. SLVT is placed in the layout only, by a script that ranks the cells of
+failing paths by slack (``flow/ghz/slvt.tcl``). The floorplan is the 1.0
+script, run in the grade's folder, so the die, core, macros, pins and grid are
+those of 1.1. The later stages are the grade's own under ``flow/ghz``, because
+they read both cell flavours and must keep every repair step to LVT.
+
+Trace of 1.1 at 1 GHz
+---------------------
+
+Before any layout of the grade the routed 1.1 database was timed, unchanged,
+at the grade's constraints (run r22: sign-off timing, and ``make ghz-trace``
+on its extraction). Sign-off read ``clk`` setup at -109.1 ps at SS, 814 of
+14,425 ends failing and 33.2 ns of TNS. Hold at FF stayed at +8.4 ps and the
+register skew at 30.6 ps, since neither depends on the period.
+
+==========================  =====  ========  =====  ========  ======
+Group (project's trace)     Ends   WNS, ps   Depth  Delay, ps Wire
+==========================  =====  ========  =====  ========  ======
+FMA lanes                   637    -112.0    26     1,055.8   0.5%
+sampler multiply-high       39     -94.8     22     1,013.9   1.2%
+SPRT loop                   2      -76.4     24     1,016.7   1.4%
+divider                     72     -71.6     28     1,002.1   1.1%
+compare unit                1      -70.2     26     1,005.5   1.1%
+match slice                 15     -44.8     12     414.2     7.8%
+register-file enables       6      -19.3     17     848.4     3.4%
+register-file reads         5      -11.9     13     938.2     5.9%
+others                      56     -75.1     26     988.1     0.5%
+==========================  =====  ========  =====  ========  ======
+
+Every group is bound by its cells, with under 8% of the delay in wire. The
+fan-in cones of the 833 failing ends hold 18,008 of the 47,753 placed cells,
+1,295 over the 35% cap of 16,713, so SLVT cannot be spread over whole cones.
+The cells on failing paths are 9,498 (19.9%): 7,029 in the lanes, 1,095 in
+the sampler, 476 in the divider, 431 in the compare unit, 128 in the SPRT
+unit, 112 in the register file and 227 elsewhere. That is the most that a
+swap by slack can touch, and it fits under the cap with 7,215 cells to spare.
+The match inputs fail by 44.8 ps and every other port group meets (pose
+outputs +125.4 ps, AHB +883.8 ps). Four of the nine SRAMs lead their input
+flops by less than the floor below, the hypothesis RAM by 26.7 ps against
+43.1 ps, and 1.1 holds them with hold buffers (+15.4 ps worst at FF).
+
+Budgets
+-------
+
+- Synthesis first. The failing paths are deep and short of wire, so the
+  netlist is synthesized again for 1.000 ns in LVT before any SLVT is spent.
+  Synthesis reports the cell count, and the placement again.
+- SLVT by slack, at most 35% of cells by the project's own count. The swap
+  stops at 34%, and at 22% at placement, where the clocks are still ideal. A
+  path gets its slowest cells swapped until 13% of their delay covers its miss
+  (an SLVT twin is about 15% faster, NAND2xp5 7.6 against 9.0 ps). Clock cells
+  and the flops that drive SRAM inputs stay LVT. The scan map holds the SLVT
+  scan masters, so a swapped flop stays on its chain.
+- Setup repair to a margin of 10 ps at the tree stage and on global routes,
+  since the layout tool's timer read 3 to 5 ps under sign-off. 2.1's 60 ps
+  margin would ask 172 ps of the worst lane path of 1.1. Every repair step
+  keeps to LVT, with the swapped cells held.
+- Hold repair to 10 ps at FF, only at the ends that miss, at the tree stage,
+  on global routes and on the routed database, with the inputs' minimum delay
+  lowered by 8 ps in the last round as in 2.1. Hold buffers are counted by
+  stage against 1.1.
+- SRAM leads at FF at or over ``(0.10 D + 30.6) / 0.95`` for each macro, at
+  the tree stage and routed. The floor assumes an LVT input flop, which is why
+  those flops keep LVT. The tree script stops if a lead is under its floor.
+- Register file: every read and write path and every entry clock-gate enable
+  meets at SS with no exception. In 1.1 at 1 GHz the reads miss by 11.9 ps and
+  the enables by 19.3 ps, and the register-file report lists both. The swap
+  may take an entry gate to its SLVT twin, whose enable setup is 7 ps
+  shorter, where the gate's enable is the failing end.
+- Clock: register skew of ``clk`` at most 30 ps at SS, from 2.1's tree (gates
+  at their registers, leaves within 16 um, a driver and a buffer for each
+  SRAM, the result registers beside their pins), with a builder limit of 25 ps.
+- Power with the workload's activity at most 68 mW (66 mW planned: about
+  54 mW of SRAM view power scaled to 1 GHz, 11.8 mW of other dynamic power and
+  0.2 mW of SLVT leakage), with the SLVT leakage stated apart. Static drop at
+  most 3% per rail, about 1.3% expected with the scaled SRAM power.
+
 Targets
 =======
 

@@ -1,6 +1,6 @@
 include = "signoff/p3p_ransac_1ghz.limits.toml"
 name = "p3p_ransac_1ghz"
-design = "eco/design.json"
+design = "build/ghz/design.json"     # the 1.1 description with the grade's clock, made by make
 patience = 3
 
 [vars]

@@ -14,6 +14,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# REGIONS
+# The register file's flops have steered the global placement from the 1.0 region.
+# The detailed placer keeps every cell outside a region's group out of its box, which
+# put the entry clock gates and the tree buffers under them on the edges of the box,
+# so the region goes before the tree is built, and clock, hold and repair buffers can
+# stand beside their loads.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
 # RESULT REGISTERS
 # The registers of the pose stream and the interrupt go beside their pins on the east
 # edge, with the inverters and buffers between them and the port, since the pose
