@@ -84,7 +84,8 @@ $(GHZ_DIR)/route.odb: $(call sums,$(GHZ_DIR)/detail_route.odb flow/ghz/repair.tc
 	$(GHZ_RUN) flow/ghz/repair.tcl > $(GHZ_DIR)/repair.log 2>&1 || (tail -20 $(GHZ_DIR)/repair.log; exit 1)
 	$(PNR_LOG_CHECK) $(GHZ_DIR)/repair.log
 
-$(GHZ_DIR)/final.odb: $(call sums,$(GHZ_DIR)/route.odb flow/ghz/finish.tcl $(GHZ_SCRIPTS) $(BACK_SCRIPTS)) $(GHZ_BACK_LIBS)
+$(GHZ_DIR)/final.odb: $(call sums,$(GHZ_DIR)/route.odb flow/ghz/finish.tcl flow/ghz/back_settings.tcl $(GHZ_SCRIPTS) \
+                          $(BACK_SCRIPTS)) $(GHZ_BACK_LIBS)
 	$(GHZ_RUN) flow/ghz/finish.tcl > $(GHZ_DIR)/finish.log 2>&1 || (tail -20 $(GHZ_DIR)/finish.log; exit 1)
 	$(PNR_LOG_CHECK) $(GHZ_DIR)/finish.log
 
@@ -136,6 +137,16 @@ ghz-slvt-share: $(GHZ_DIR)/final.odb
 	  printf '%-6s ' $$stage; $(PYTHON) scripts/slvt_share.py $(GHZ_DIR)/$$stage.def || exit 1; \
 	done
 
+# LEAKAGE BY FLAVOUR
+# The routed layout's leakage at TT, sign-off's power corner, for LVT, SLVT and SRAM cells.
+.PHONY: ghz-leakage
+ghz-leakage: $(GHZ_DIR)/final.odb scripts/leakage_by_vt.tcl
+	mkdir -p $(GHZ_CHECKS)
+	BACK_CORNERS=tt LEAKAGE_DB=$(GHZ_DIR)/final.odb LEAKAGE_REPORT=$(GHZ_CHECKS)/leakage.txt $(GHZ_RUN) \
+	  scripts/leakage_by_vt.tcl > $(GHZ_CHECKS)/leakage.log 2>&1 || { grep -h '^FAIL' $(GHZ_CHECKS)/leakage.log || \
+	  tail -5 $(GHZ_CHECKS)/leakage.log; exit 1; }
+	cat $(GHZ_CHECKS)/leakage.txt
+
 # SIGN-OFF OF THE GRADE
 # The own checks and the views are made with -k, so that a check listed in
 # signoff/pending does not keep the others from running; make still fails on it.
@@ -144,7 +155,7 @@ ghz-slvt-share: $(GHZ_DIR)/final.odb
 GHZ_RESULTS = final.odb final.def final.v final.gds p3p_ransac.scandef route.odb detail_route.odb cts.odb \
               place.odb place.def floorplan.odb synth/p3p_ransac.v
 GHZ_AS_FLOW = FLOW_DIR=$(GHZ_DIR) LIB_DIR=$(LIB_DIR) BACK_DIR=$(GHZ_CHECKS) FLOW_NETLIST=$(GHZ_NETLIST) \
-              FLOW_VTS="$(GHZ_VTS)" FLOW_SDC=$(GHZ_SDC) SHIFT_SDC=$(GHZ_SHIFT_SDC) \
+              FLOW_VTS="$(GHZ_VTS)" FLOW_SDC=$(GHZ_SDC) SHIFT_SDC=$(GHZ_SHIFT_SDC) VIEWS_SCRIPT=flow/ghz/views.tcl \
               $(addprefix -o $(GHZ_DIR)/,$(GHZ_RESULTS))
 
 .PHONY: ghz-signoff ghz-checks ghz-views ghz-sram-hold ghz-picture ghz-slvt-picture
@@ -178,7 +189,7 @@ ghz-checks: $(GHZ_DIR)/final.odb
 	$(MAKE) clock-tree-report CLOCK_TREE_DB=$(GHZ_DIR)/final.odb CLOCK_TREE_PARASITICS=$(GHZ_SIGNOFF_DIR)/parasitics \
 	  CLOCK_TREE_REPORT=$(GHZ_CHECKS)/clock_tree_report.txt $(GHZ_AS_FLOW)
 	$(MAKE) port-clock-report $(GHZ_AS_FLOW)
-	$(MAKE) ghz-slvt-share
+	$(MAKE) ghz-slvt-share ghz-leakage
 	$(MAKE) pin-table-check $(GHZ_AS_FLOW)
 	$(MAKE) worst-paths WORST_PATHS_DB=$(GHZ_DIR)/final.odb WORST_PATHS_PARASITICS=$(GHZ_SIGNOFF_DIR)/parasitics \
 	  WORST_PATHS_REPORT=$(GHZ_CHECKS)/worst_paths.txt $(GHZ_AS_FLOW)

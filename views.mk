@@ -49,10 +49,12 @@ $(VIEWS_DIR)/p3p_ransac.scandef: $(FLOW_DIR)/p3p_ransac.scandef
 	mkdir -p $(@D)
 	cp $< $@
 
+VIEWS_SCRIPT ?= flow/views.tcl
+
 $(VIEWS_DIR)/p3p_ransac.lef $(VIEWS_DIR)/p3p_ransac.v $(VIEWS_DIR)/p3p_ransac.pg.v &: \
-    $(FLOW_DIR)/final.odb $(VIEWS_SCRIPTS) $(call sums,flow/views.tcl)
+    $(FLOW_DIR)/final.odb $(VIEWS_SCRIPTS) $(call sums,$(VIEWS_SCRIPT))
 	mkdir -p $(VIEWS_DIR)
-	VIEWS_DIR=$(VIEWS_DIR) BACK_CORNERS=ss $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || \
+	VIEWS_DIR=$(VIEWS_DIR) BACK_CORNERS=ss $(PNR_RUN) $(VIEWS_SCRIPT) > $(VIEWS_DIR)/views.log 2>&1 || \
 	  (tail -20 $(VIEWS_DIR)/views.log; exit 1)
 	$(PNR_LOG_CHECK) $(VIEWS_DIR)/views.log
 

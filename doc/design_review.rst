@@ -538,3 +538,72 @@ builds of 2.1 that followed. Each is answered by run r20, the sign-off of the
        it cannot read or under 80% coverage.
      - ``make compact-early-ir`` in r19: 1.29% and 1.45% on 2.1;
        script-test case with a garbled activity line
+
+Speed grade 3.0 at 1 GHz
+========================
+
+The plan of the 1 GHz grade (the 1.1 function and outline at 1.000 ns on
+``clk``) was reviewed against its budgets: the worst core paths, the register
+file, the port budgets at the neighbours' 850 MHz delays, the SRAM paths, hold
+at FF, the SLVT cap, power, static IR drop and the locked limits. Run r22 is
+the trace of 1.1 at 1 GHz and run r23 the grade's layouts and sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 25 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - Synthesis given both libraries maps SLVT over every cone that its own
+       timer sees failing. At 1.176 ns it already estimated -82.6 ps where
+       the layout met +67 ps, so at 1.000 ns it would see about -259 ps on
+       the lane path, and nothing counts the SLVT cells until the routed DEF.
+       An SLVT flop that it picks has no entry in the scan map and leaves
+       every chain.
+     - Synthesis at 1.000 ns maps to LVT alone. SLVT is placed in the layout
+       by ``flow/ghz/slvt.tcl``, which ranks the cells of failing paths by
+       slack and stops at 34%. The scan map holds the SLVT scan masters, and
+       every repair step keeps to LVT with the swapped cells held.
+     - ``make ghz-slvt-share`` at placement, tree stage and routed in r23:
+       12 SLVT cells of 48,215 (0.02%), all placed at placement; the
+       synthesized netlist has none. ``make ghz-equiv`` proves the placed
+       netlist equal to the 1.1 RTL; the scan shift simulation passes the
+       grade's eight chains (947 to 949 flops on ``clk``, 100 on ``hclk``)
+   * - G2
+     - serious
+     - The cap was checked against the lanes only. At 1.000 ns the divider,
+       the sampler's multiply-high, the SPRT loop, the register file's reads
+       and entry enables and the match slice fail too, in units of about
+       23,600 cells, 1.4 times the cap.
+     - The 1.1 layout is timed at 1.000 ns with both libraries before any
+       layout of the grade, and the cells of the failing ends are counted by
+       unit against 35% of the placed cells.
+     - r22 (``make ghz-trace``): the cones hold 18,008 cells, 1,295 over the
+       cap of 16,713; the cells on failing paths are 9,498 (19.9%). Every
+       group is bound by its cells, so the grade synthesizes again at
+       1.000 ns first, and that netlist closed with 12 SLVT cells (r23)
+   * - G3
+     - serious
+     - The derivative's tree stage repairs setup to a 60 ps margin. At
+       1.000 ns that asks 172 ps of the worst lane path and upsizes every path
+       below +236 ps at 850 MHz, with no cap.
+     - The grade repairs setup to 10 ps at the tree stage and on global
+       routes (``ghz_setup_margin``).
+     - r23: slack after each repair step in the stage logs; sign-off setup
+       +51.6 ps at SS
+   * - G4
+     - minor
+     - The register-file budget left out the entry clock-gate enables
+       (+156.7 ps in 1.1 at 850 MHz, -19.3 ps at 1.000 ns, worse than the
+       reads).
+     - The enables are in the plan's budget and in the register-file report.
+       The swap may take a gate to its SLVT twin where its enable is the
+       failing end.
+     - the grade's register-file report on the routed database (r23):
+       worst enable setup +131.5 ps, worst read +149.4 ps at SS; no gate
+       needed its twin

@@ -1,5 +1,5 @@
 source flow/ghz/settings.tcl
-source flow/back_settings.tcl
+source flow/ghz/back_settings.tcl
 source flow/corners.tcl
 set flow_dir $env(FLOW_DIR)
 set platform $env(PLATFORM_DIR)
@@ -12,10 +12,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # FILL
-# Every free site of every row gets a filler or decap cell, as the deck expects. The
-# placer fills beside each threshold flavour with that flavour's cells, so the SLVT
-# twins of the fillers and decaps join the list.
-set filler_cells [concat $filler_cells [lmap cell $filler_cells { regsub {_L$} $cell {_SL} }]]
+# Every free site of every row gets a filler or decap cell, as the deck expects.
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

@@ -113,21 +113,19 @@ foreach net [$block getNets] {
 # The chains were stitched before the tree stage moved the result registers to the
 # east edge, so a register's output can also run tens of um along the edge to the
 # next flop's scan input. That wire loaded the output and made pose_tdata[0] leave
-# 68 ps later than in 2.0, so every load but the way to the port, the scan input or
-# the hold buffer before it, gets a buffer beside the register.
+# 68 ps later in 2.1 than in 2.0, so every load but the way to the port, the scan
+# input or the hold buffer before it, gets a buffer beside the register. The way to
+# the port is any chain of repeaters that reaches it: an inverter on it can also feed
+# the pose emitter's own logic, and following only one of its loads put the buffer
+# in front of the port as well.
 # Done here, after routing, it leaves the tree that the SRAM leads were read on.
-proc reaches_port {inst} {
-  for {set depth 0} {$depth < 4} {incr depth} {
-    if {![is_repeater [[$inst getMaster] getName]]} { return 0 }
-    set net [pin_net $inst Y]
-    if {$net eq "" || $net eq "NULL"} { return 0 }
-    if {[llength [$net getBTerms]] > 0} { return 1 }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { set next [$iterm getInst] }
-    }
-    if {$next eq ""} { return 0 }
-    set inst $next
+proc reaches_port {inst {depth 0}} {
+  if {$depth >= 4 || ![is_repeater [[$inst getMaster] getName]]} { return 0 }
+  set net [pin_net $inst Y]
+  if {$net eq "" || $net eq "NULL"} { return 0 }
+  if {[llength [$net getBTerms]] > 0} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [reaches_port [$iterm getInst] [expr {$depth + 1}]]} { return 1 }
   }
   return 0
 }
