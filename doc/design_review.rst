@@ -570,7 +570,7 @@ the trace of 1.1 at 1 GHz and run r23 the grade's layouts and sign-off.
        slack and stops at 34%. The scan map holds the SLVT scan masters, and
        every repair step keeps to LVT with the swapped cells held.
      - ``make ghz-slvt-share`` at placement, tree stage and routed in r23:
-       12 SLVT cells of 48,215 (0.02%), all placed at placement; the
+       12 SLVT cells of 48,213 (0.02%), all placed at placement; the
        synthesized netlist has none. ``make ghz-equiv`` proves the placed
        netlist equal to the 1.1 RTL; the scan shift simulation passes the
        grade's eight chains (947 to 949 flops on ``clk``, 100 on ``hclk``)
@@ -595,7 +595,7 @@ the trace of 1.1 at 1 GHz and run r23 the grade's layouts and sign-off.
      - The grade repairs setup to 10 ps at the tree stage and on global
        routes (``ghz_setup_margin``).
      - r23: slack after each repair step in the stage logs; sign-off setup
-       +51.6 ps at SS
+       +60.2 ps at SS with 12 SLVT cells
    * - G4
      - minor
      - The register-file budget left out the entry clock-gate enables
@@ -605,5 +605,5 @@ the trace of 1.1 at 1 GHz and run r23 the grade's layouts and sign-off.
        The swap may take a gate to its SLVT twin where its enable is the
        failing end.
      - the grade's register-file report on the routed database (r23):
-       worst enable setup +131.5 ps, worst read +149.4 ps at SS; no gate
+       worst enable setup +144.7 ps, worst read +143.1 ps at SS; no gate
        needed its twin

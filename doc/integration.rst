@@ -141,6 +141,45 @@ in 2.0). The scan chains keep their ports and lengths (947 to 949 flops on
 each ``clk`` chain and 100 on ``hclk``), and 63 links of the result registers
 carry a buffer beside the register.
 
+Release 3.0, the 1 GHz grade
+============================
+
+Release 3.0 is the 1.1 function at 1 GHz on ``clk``, for a faster SoC bin. It
+takes the footprint of 1.1 unchanged: the die, core, pin positions and layers,
+the M9 supply pins and the scan ports are those of 1.1, ``make ghz-lef-check``
+holds the 3.0 abstract to a table of the 1.1 abstract (254 pins, 270 port
+shapes), and the routed DEF matches the 1.1 pin table. ``hclk`` stays at
+400 MHz, and every port budget is the specification's (530 ps match, 470 ps
+pose and ``irq``, 1,250 ps AHB and ``hresetn``), so the SoC's neighbours keep
+their 850 MHz delays and the macro's core side of each interface has 176 ps
+less. The bench's cycle counts of a job are those of 1.1. The views are built
+into ``build/ghz/views``, and ``make ghz-signoff`` signs them off.
+
+The timing models differ from 1.1's at these arcs (``make ghz-boundary-1-1``,
+3.0 less 1.1, run r23):
+
+======  =============================  ==========================================
+Corner  Arc                            Change, ps
+======  =============================  ==========================================
+SS      pose outputs and ``irq``       -193 to -48, bits 8, 16 and 24 -58 to +49
+SS      ``pose_tready`` setup, hold    setup +86 to +88, hold -72 to -67
+SS      match inputs setup             -157 to -39 (less setup asked)
+SS      match inputs hold              +19 to +62
+SS      AHB                            setup -89 to +30, hold -19 to +75
+======  =============================  ==========================================
+
+The pose stream's result registers stand beside their pins, so the pose
+outputs leave earlier. Bits 8, 16 and 24 also feed the pose emitter's own
+logic, and their output inverter now drives that wire too. ``pose_tready``
+asks more setup at the pin, and its budget keeps +138.9 ps at SS. The full
+list is ``runs/r23_boundary_compare_1_1.txt``.
+
+Power at the workload is 66.17 mW at TT (55.84 in 1.1), of which the SRAMs'
+views give 53.68 mW. Leakage is 1.22 mW, and the 12 SLVT cells (0.02% of the
+cells) add 0.16 uW to it, so the grade's leakage is that of an LVT design. The
+static drop read by sign-off is 1.29% on VDD and 1.27% on VSS with the SRAM
+power scaled to 1 GHz (2.36 and 4.12 mW).
+
 Views
 =====
 

@@ -20,3 +20,7 @@ r18,cf9ee83,signoff (whole; all records compared; register-block configuration w
 r19,43cc969 (2.0 database) and 7681b7f to f83e02c (session builds),"compact traces (sign-off timing of 2.0 and 1.1 with --only slack,clocks,electrical) and eight builds of 2.1 each judged on sign-off timing",35.3 (2.0),0,912.9 (2.0),7.4 (FF; 2.0),as r15 for 2.0,,6871.4 (2.0),48665 (2.0),"2.0 traced: clk skew 70.2 ps from the register file's entry gates on its box edges and a split leaf; lane paths lose 31 ps to a rebuffered net, not skew; match_tready 226 ps late from port logic pushed out of the west channel; early IR 4.18% from the 0.63 V reference and probabilistic activities. Builds A to H of 2.1: see r19_compact_trace.rst"
 r20,f83e02c (record in 99790db),compact signoff (whole; --record),89.2,0,904.4,9.8 (FF),"compact: global route 1284 edges over the 25% derated capacity by 1384 tracks, none over full capacity; detailed route clean",0,6943.9,49520,"release 2.1 layout: SIGNOFF PASS (28 passed) with the record written; clk skew 23.5 ps at SS; every SRAM lead at or over its floor (+4.5 ps at the tree stage, +10.2 ps routed at the least); 647 hold buffers; power 56.18 mW; IR 1.28%; own checks, views and boundary checks pass; earlier record runs r20a (7681b7f) and r20b (5311965) passed on replaced layouts"
 r21,99790db,signoff (whole; all records compared; compact --release),89.2,0,904.4,9.8 (FF),compact: as r20 (final DEF equal to its digest),0,6943.9,49520,"release 2.1 from a clean clone in 110 minutes: SIGNOFF PASS on 1.0 (29), ECO (30), register-block configuration (30) and 2.1 with the release bars (29); every DEF digest and record (19 of 19) compared; mutant proofs of 1.1 proved; every own check and views check passed, make exit 0; nothing pending"
+r22,d6553ea9 (1.1 database) at 187c726,"1.1 timed at 1 GHz: sign-off timing (--only slack,clocks) and make ghz-trace",-109.1,-33200,,8.4 (FF),as r13,,6800.1,47753,"814 of 14425 ends fail at SS (project's trace: 833, WNS -112.0 ps); every group cell-bound; cones 18,008 cells (cap 16,713), cells on failing paths 9,498; match inputs -44.8 ps; four SRAMs under their floors, hold +15.4 ps"
+r23a,187c726 (session build),3.0 attempt A: signoff stopped after the routing group (all passing),51.8,0,757.7,8.6 (FF),"global route 84 gcell edges over the adjusted capacity, all with free tracks; detailed route clean",0,,48326,"12 SLVT cells; clk skew 87.1 ps at SS from the 1.0 register-file region kept through the tree (entry gates on the box's edges)"
+r23b,9df0556 (session build),3.0 attempt B: signoff (whole; --record),60.2,0,757.7,7.6 (FF),detailed route clean,0,6913.2,48215,"SIGNOFF PASS (28); skew 20.3 ps; power 66.17 mW; a scan-link buffer in front of pose_tdata[16]'s port path"
+r23,e83034b (session build; record in e83034b),3.0 attempt C: signoff (whole; --record),60.2,0,757.7,7.6 (FF),detailed route clean,0,6913.0,48213,"release 3.0 layout: SIGNOFF PASS (28); skew 20.3 ps; 12 SLVT cells; power 66.17 mW; IR 1.29%; SRAM leads +14.3 ps over floor at the tree stage; 1,323 hold buffers; own checks, views, LEF table and 1.1 boundary comparison pass"
