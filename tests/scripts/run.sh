@@ -467,7 +467,9 @@ expect_failure def_digest_changed "FAIL 1.0 final DEF" def-digest-check DIGEST_D
 expect_failure def_digest_other_level "FAIL 1.1 final DEF" def-digest-check DIGEST_LEVEL=1.1 DIGEST_DEF="$flow/final.def"
 expect_failure def_digest_changed_compact "FAIL 2.1 final DEF" def-digest-check DIGEST_LEVEL=2.1 \
   DIGEST_DEF="$build/changed_final.def"
-expect_failure def_digest_unknown_level "no final DEF for level" def-digest-check DIGEST_LEVEL=3.0
+expect_failure def_digest_changed_grade "FAIL 3.0 final DEF" def-digest-check DIGEST_LEVEL=3.0 \
+  DIGEST_DEF="$build/changed_final.def"
+expect_failure def_digest_unknown_level "no final DEF for level" def-digest-check DIGEST_LEVEL=9.9
 
 # The SRAM input report needs its database.
 expect_failure sram_hold_no_database "cannot read the database" compact-sram-hold-one \
@@ -490,6 +492,30 @@ else
       python3 scripts/compare_lef.py "$build/moved_pin.lef" --check runs/compact_2_0_lef.txt
   fi
 fi
+
+# The grade's abstract with a west pin one M6 track off the 1.1 table.
+ghz_lef=${GHZ_DIR:-build/ghz}/views/p3p_ransac.lef
+if [ ! -s "$ghz_lef" ]; then
+  echo "CHECK TEST FAIL missing $ghz_lef (run make ghz-views first)"
+  failures+=("ghz_lef_pin_moved")
+else
+  awk '$1 == "PIN" && $2 == "match_tdata[0]" { moving = 1 }
+       moving && $1 == "RECT" { $3 = sprintf("%.3f", $3 + 0.064); $5 = sprintf("%.3f", $5 + 0.064); moving = 0 }
+       { print }' "$ghz_lef" > "$build/ghz_moved_pin.lef"
+  if cmp -s "$ghz_lef" "$build/ghz_moved_pin.lef"; then
+    echo "CHECK TEST FAIL pin move did not apply to $ghz_lef"
+    failures+=("ghz_lef_pin_moved")
+  else
+    expect_command_failure ghz_lef_pin_moved "FAIL pin match_tdata\[0\] moved by \+0.064 um in y" \
+      python3 scripts/compare_lef.py "$build/ghz_moved_pin.lef" --check runs/eco_1_1_lef.txt
+  fi
+fi
+
+# The grade's leakage report needs its database, and its trace needs the 1 GHz clock.
+expect_failure ghz_leakage_no_database "cannot read the database" ghz-leakage GHZ_DIR="$build/no_grade" \
+  -o "$build/no_grade/final.odb"
+expect_failure ghz_trace_850_mhz "clk has a period of 1176.* not 1000 ps" ghz-trace GHZ_SDC=constraints/func.sdc \
+  GHZ_TRACE_REPORT="$build/ghz_trace.txt"
 
 # Boundary tables that sampled one port fewer than the committed 2.0 tables.
 mkdir -p "$build/boundary_short"
