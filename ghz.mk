@@ -269,3 +269,17 @@ ghz-trace: $(GHZ_LIBS) $(GHZ_BACK_LIBS) scripts/ghz_trace.tcl scripts/annotation
 	  test -s $(GHZ_TRACE_PART)_sram.txt || { echo "FAIL: no SRAM input report"; tail -5 $(GHZ_TRACE_PART)_sram.log; exit 1; }
 	@{ echo; cat $(GHZ_TRACE_PART)_sram.txt; grep -h '^FAIL' $(GHZ_TRACE_PART)_sram.log; } >> $(GHZ_TRACE_REPORT)
 	@cat $(GHZ_TRACE_REPORT)
+
+# SLVT SWAP ON THE 1.1 LAYOUT
+# The grade's swap alone on the unchanged 1.1 layout at 1 GHz, where paths fail by up
+# to 112 ps, to show what it reaches and where it stops. Nothing is written back.
+GHZ_PROBE_CAP ?= 0.34
+
+.PHONY: ghz-slvt-probe
+ghz-slvt-probe: $(GHZ_LIBS) scripts/ghz_slvt_probe.tcl
+	@mkdir -p $(GHZ_CHECKS)
+	@BACK_CORNERS=ss SLVT_PROBE_DB=$(GHZ_TRACE_DB) SLVT_PROBE_SPEF=$(GHZ_TRACE_SIGNOFF)/parasitics/SS.spef \
+	  SLVT_PROBE_CAP=$(GHZ_PROBE_CAP) $(GHZ_RUN) scripts/ghz_slvt_probe.tcl > $(GHZ_CHECKS)/slvt_probe.log 2>&1 || { \
+	  grep -h '^FAIL' $(GHZ_CHECKS)/slvt_probe.log || tail -5 $(GHZ_CHECKS)/slvt_probe.log; exit 1; }
+	@grep -E '^(slvt|worst slack|tns)' $(GHZ_CHECKS)/slvt_probe.log
+

@@ -78,6 +78,25 @@ pose emitter's own logic. Attempt C follows every load, and the buffer now
 drives the scan input alone (63 links, 65 in B). The same walk stands in 2.1's
 repair script, which is released and was not changed.
 
+The swap where paths fail by far
+--------------------------------
+
+Since the grade's netlist left the swap little to do, ``make ghz-slvt-probe``
+runs it alone on the unchanged 1.1 layout at 1 GHz with the r22 extraction,
+to a margin of 0, and writes nothing back. At the cap of 34% it took the worst
+slack from -112.0 to -9.3 ps and the TNS from -35.1 ns to -35 ps in ten
+rounds, with 857 SLVT cells (1.8%); 11 ends still failed when the rounds ran
+out. With the cap set to 1% it stopped after 477 cells at -65.9 ps. So SLVT by
+slack alone nearly closes the 1.1 netlist with a fraction of the cap, and the
+cap stops the swap where it must.
+
+::
+
+  slvt probe round 1: 833 ends under +0.0 ps, worst -111.97644, 0 of 47753 cells SLVT (0.0%), room 16236
+  slvt probe round 1: 603 cells swapped
+  slvt probe round 10: 11 ends under +0.0 ps, worst -9.661743, 849 of 47753 cells SLVT (1.8%), room 15387
+  slvt probe: 857 of 47753 cells SLVT, 1.8%
+
 Figures of 3.0 against 1.1
 --------------------------
 
@@ -123,6 +142,7 @@ Not run or not covered
 
 - The SRAM views are typical only, so their timing and power are estimates,
   as in every release.
-- The grade's SLVT swap met nothing harder than a 19.4 ps miss at placement,
-  so its behaviour near the cap is exercised only by reasoning, not by a run.
+- The grade's own layout met nothing harder than a 19.4 ps miss at placement.
+  The swap's reach and its stop at the cap were run only on the 1.1 layout,
+  whose placement and sizing are not the grade's.
 - A's sign-off was stopped before its bench, power and DRC groups.
