@@ -586,7 +586,9 @@ the trace of 1.1 at 1 GHz and run r23 the grade's layouts and sign-off.
      - r22 (``make ghz-trace``): the cones hold 18,008 cells, 1,295 over the
        cap of 16,713; the cells on failing paths are 9,498 (19.9%). Every
        group is bound by its cells, so the grade synthesizes again at
-       1.000 ns first, and that netlist closed with 12 SLVT cells (r23)
+       1.000 ns first, and that netlist closed with 12 SLVT cells (r23). On
+       the 1.1 layout the swap alone reaches -9.3 ps with 857 cells (``make
+       ghz-slvt-probe``, r23)
    * - G3
      - serious
      - The derivative's tree stage repairs setup to a 60 ps margin. At
