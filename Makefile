@@ -8,8 +8,8 @@ include flow.mk
 include back.mk
 include views.mk
 include eco.mk
-include compact.mk
 include ghz.mk
+include compact.mk
 include tools/xcheck.mk
 include tools/scan.mk
 include tools/mutant_proofs.mk
