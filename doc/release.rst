@@ -2,6 +2,60 @@
 p3p_ransac releases
 ==========================
 
+Release 3.0
+===========
+
+Release 3.0 is the 1 GHz grade of the macro: the 1.1 function, bench and job
+cycle counts at 1 GHz on ``clk``, in the outline and pins of 1.1, with its own
+locked limits (level ``p3p_ransac_1ghz``). Its netlist is the 1.1 RTL
+synthesized again for 1.000 ns with LVT cells alone (43,201 cells), proved
+equal to the 1.1 RTL. The floorplan is the 1.0 script run in the grade's
+folder, and the later stages are the grade's own (``flow/ghz``): SLVT twins
+are placed by slack within the cap, every repair step keeps to LVT, and the
+tree follows 2.1's (the register-file region removed before the tree, gates
+at their registers, a driver and a buffer for each SRAM, the result registers
+beside their pins). The trace of 1.1 at 1 GHz (run r22) found 814 failing ends
+at -109.1 ps, all bound by their cells; the new synthesis shortened the worst
+lane path from 1,056 to 875 ps, and the layout closed with 12 SLVT cells.
+
+Against 1.1 (run r23 against r13): setup +60.2 ps at 1.000 ns (+66.9 ps at
+1.176 ns), hold +7.6 ps (+8.4), register skew of ``clk`` 20.3 ps (30.5), every
+SRAM's lead over its floor by at least 14.3 ps at the tree stage, 1,323 hold
+buffers (1,611), power at the workload 66.17 mW (55.84), static drop 1.29%
+(1.10%), register file +143.1 ps read and +144.7 ps enable setup, 48,213
+placed cells (47,753).
+
+Release 3.0 is commit ``e83034b``, with the include-order fix ``edaf5a5``;
+later commits change only documents, records, script tests and a probe
+target. Its release run r24, from a fresh clone, gave SIGNOFF PASS on 1.0,
+1.1, the register-block configuration of 1.1, 2.1 and 3.0 (the last two with
+the release bars), each with its DEF digest and record compared, and every
+own check and views check passed (``runs/r24_release.rst``). The run stopped
+once at the 3.0 digest rule and finished the recipe after the fix. Run r23, on
+the session's build, wrote the record (``runs/r23_ghz_3_0.rst``), and the trace
+of 1.1 at 1 GHz is ``runs/r22_ghz_trace.rst``.
+
+For the integrator
+------------------
+
+- The footprint is 1.1's: the abstract matches a committed table of 1.1's
+  (``make ghz-lef-check``), and the pin table of 1.1 matches the routed DEF.
+- The timing models move at the pose stream, whose result registers now stand
+  beside their pins (outputs up to 193 ps earlier at SS, bits 8, 16 and 24 up
+  to 49 ps later), at ``pose_tready`` (up to 88 ps more setup) and at the match
+  inputs (up to 157 ps less setup). The integration notes list each group.
+- Leakage at TT is 1.22 mW, of which the SLVT cells give 0.16 uW.
+
+Open
+----
+
+- The workload's total cycle count is 217,796 against 1.1's 217,273, with the
+  job, per-point and per-pose counts equal; the configuration loads cross into
+  a faster core clock. This reading was not traced in a run.
+- The grade's layout met nothing harder than a 19.4 ps miss at placement. The
+  swap's reach and its stop at the cap were run on the 1.1 layout only
+  (``make ghz-slvt-probe``: -112.0 to -9.3 ps with 1.8% SLVT).
+
 Release 2.1
 ===========
 

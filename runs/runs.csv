@@ -24,3 +24,4 @@ r22,d6553ea9 (1.1 database) at 187c726,"1.1 timed at 1 GHz: sign-off timing (--o
 r23a,187c726 (session build),3.0 attempt A: signoff stopped after the routing group (all passing),51.8,0,757.7,8.6 (FF),"global route 84 gcell edges over the adjusted capacity, all with free tracks; detailed route clean",0,,48326,"12 SLVT cells; clk skew 87.1 ps at SS from the 1.0 register-file region kept through the tree (entry gates on the box's edges)"
 r23b,9df0556 (session build),3.0 attempt B: signoff (whole; --record),60.2,0,757.7,7.6 (FF),detailed route clean,0,6913.2,48215,"SIGNOFF PASS (28); skew 20.3 ps; power 66.17 mW; a scan-link buffer in front of pose_tdata[16]'s port path"
 r23,e83034b (session build; record in e83034b),3.0 attempt C: signoff (whole; --record),60.2,0,757.7,7.6 (FF),detailed route clean,0,6913.0,48213,"release 3.0 layout: SIGNOFF PASS (28); skew 20.3 ps; 12 SLVT cells; power 66.17 mW; IR 1.29%; SRAM leads +14.3 ps over floor at the tree stage; 1,323 hold buffers; own checks, views, LEF table and 1.1 boundary comparison pass"
+r24,e83034b (3.0 after edaf5a5),"signoff (whole; all records compared; compact and 3.0 --release)",60.2,0,757.7,7.6 (FF),3.0: as r23 (final DEF equal to its digest),0,6913.0,48213,"release 3.0 from a fresh clone: SIGNOFF PASS on 1.0 (29), ECO (30), register-block configuration (30), 2.1 (29) and 3.0 (29) with the release bars; every digest and record compared; own checks and views pass; the run stopped once at the 3.0 digest rule (include order, fixed in edaf5a5) and the clone finished the recipe after pulling the fix; CI 24 passed in 957 s; script tests 53 pass"
