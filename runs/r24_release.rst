@@ -29,8 +29,9 @@ make exit 0:
   PASS build/ghz/views/p3p_ransac.lef matches runs/eco_1_1_lef.txt
 
 The record of 3.0 was compared (``record`` passed, so no figure moved by more
-than 2% from r23), and its figures equal r23's. The 1.0, 1.1 and 2.1 results
-are those of r21 (``r24_signoff_excerpt.txt``): SIGNOFF PASS on 1.0 (29),
+than 2% from r23), and its figures equal r23's. The 1.0, 1.1 and 2.1 layouts
+equal their digests, so their figures repeat r21's (``r24_signoff_excerpt.txt``):
+SIGNOFF PASS on 1.0 (29),
 1.1 (30), the register-block configuration (30, both mutant proofs proved)
 and 2.1 with the release bars (29).
 
