@@ -42,3 +42,7 @@ equiv: $(FLOW_DIR)/place.odb
 	  "hints: ['$(EQUIV_HINTS)']" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && taskset -c $(FLOW_CPUS) eqcheck --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -5 equiv.log; exit $$status
+
+# WORKLOAD CYCLE TRACE
+# The simulator runs the bench with the trace monitor as a second top.
+CYCLE_TRACE_SIMULATE = timeout 600 poppy sim --top p3p_ransac_tb --top cycle_trace_monitor --seed 1 --threads 1 -f
