@@ -283,3 +283,18 @@ ghz-slvt-probe: $(GHZ_LIBS) scripts/ghz_slvt_probe.tcl
 	  grep -h '^FAIL' $(GHZ_CHECKS)/slvt_probe.log || tail -5 $(GHZ_CHECKS)/slvt_probe.log; exit 1; }
 	@grep -E '^(slvt|worst slack|tns)' $(GHZ_CHECKS)/slvt_probe.log
 
+
+# WORKLOAD CYCLE TRACE
+# The 1.1 workload bench with the trace monitor as a second top, at the 1.1 clock and at
+# the grade's, each period taken from its design description, and the two phase tables
+# compared.
+CYCLE_TRACE_DIR ?= build/cycle_trace
+CYCLE_TRACE_CPUS ?= 12-14
+
+.PHONY: ghz-cycle-trace
+ghz-cycle-trace: $(ECO_STAMP) $(GHZ_DIR)/design.json
+	CYCLE_TRACE_SIMULATE="$(CYCLE_TRACE_SIMULATE)" taskset -c $(CYCLE_TRACE_CPUS) \
+	  scripts/cycle_trace/run.sh $(CYCLE_TRACE_DIR)/eco eco/design.json
+	CYCLE_TRACE_SIMULATE="$(CYCLE_TRACE_SIMULATE)" taskset -c $(CYCLE_TRACE_CPUS) \
+	  scripts/cycle_trace/run.sh $(CYCLE_TRACE_DIR)/ghz $(GHZ_DIR)/design.json
+	$(PYTHON) scripts/cycle_trace/compare.py $(CYCLE_TRACE_DIR)/eco/phases.tsv $(CYCLE_TRACE_DIR)/ghz/phases.tsv
