@@ -298,3 +298,16 @@ ghz-cycle-trace: $(ECO_STAMP) $(GHZ_DIR)/design.json
 	CYCLE_TRACE_SIMULATE="$(CYCLE_TRACE_SIMULATE)" taskset -c $(CYCLE_TRACE_CPUS) \
 	  scripts/cycle_trace/run.sh $(CYCLE_TRACE_DIR)/ghz $(GHZ_DIR)/design.json
 	$(PYTHON) scripts/cycle_trace/compare.py $(CYCLE_TRACE_DIR)/eco/phases.tsv $(CYCLE_TRACE_DIR)/ghz/phases.tsv
+
+# SRAM MACRO MARKS
+# How the timer marks the SRAMs, and their arrivals and leads against the register mean,
+# on the tree-stage database, one corner a run.
+.PHONY: ghz-sram-macro-mark
+ghz-sram-macro-mark: $(GHZ_DIR)/cts.odb scripts/sram_macro_mark.tcl
+	mkdir -p $(GHZ_CHECKS)
+	for corner in ss ff; do \
+	  MARK_DB=$(GHZ_DIR)/cts.odb MARK_LABEL="tree stage" MARK_REPORT=$(GHZ_CHECKS)/macro_mark_$$corner.txt \
+	    BACK_CORNERS=$$corner $(GHZ_RUN) scripts/sram_macro_mark.tcl > $(GHZ_CHECKS)/macro_mark_$$corner.log 2>&1 || \
+	    { grep -h '^FAIL' $(GHZ_CHECKS)/macro_mark_$$corner.log || tail -5 $(GHZ_CHECKS)/macro_mark_$$corner.log; exit 1; }; \
+	  cat $(GHZ_CHECKS)/macro_mark_$$corner.txt; \
+	done

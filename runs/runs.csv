@@ -26,3 +26,4 @@ r23b,9df0556 (session build),3.0 attempt B: signoff (whole; --record),60.2,0,757
 r23,e83034b (session build; record in e83034b),3.0 attempt C: signoff (whole; --record),60.2,0,757.7,7.6 (FF),detailed route clean,0,6913.0,48213,"release 3.0 layout: SIGNOFF PASS (28); skew 20.3 ps; 12 SLVT cells; power 66.17 mW; IR 1.29%; SRAM leads +14.3 ps over floor at the tree stage; 1,323 hold buffers; own checks, views, LEF table and 1.1 boundary comparison pass"
 r24,e83034b (3.0 after edaf5a5),"signoff (whole; all records compared; compact and 3.0 --release)",60.2,0,757.7,7.6 (FF),3.0: as r23 (final DEF equal to its digest),0,6913.0,48213,"release 3.0 from a fresh clone: SIGNOFF PASS on 1.0 (29), ECO (30), register-block configuration (30), 2.1 (29) and 3.0 (29) with the release bars; every digest and record compared; own checks and views pass; the run stopped once at the 3.0 digest rule (include order, fixed in edaf5a5) and the clone finished the recipe after pulling the fix; CI 24 passed in 957 s; script tests 53 pass"
 r25,f3f59c6 (1.1 sources),workload bench trace at clk 1.176 and 1.000 ns (make ghz-cycle-trace),,,,,,,,,"no layout; FIGURE cycles 217,273 and 217,796 reproduced; +523 cycles all before the first frame (load_table +495, apply_config +27, resets and gaps +1); job, per-point and overhead figures equal"
+r26,f3f59c6 (3.0 databases),SRAM macro marks and arrivals at the tree stage and routed (scripts/sram_macro_mark.tcl),,,,,,,,,"no layout; is_macro 0 and is_memory 1 on all nine SRAMs; the builder never sees their pins; the constraints' mean counts them, 0.12 to 0.20 ps earlier; leads and floors unchanged"
