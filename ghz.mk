@@ -311,3 +311,12 @@ ghz-sram-macro-mark: $(GHZ_DIR)/cts.odb scripts/sram_macro_mark.tcl
 	    { grep -h '^FAIL' $(GHZ_CHECKS)/macro_mark_$$corner.log || tail -5 $(GHZ_CHECKS)/macro_mark_$$corner.log; exit 1; }; \
 	  cat $(GHZ_CHECKS)/macro_mark_$$corner.txt; \
 	done
+
+# COST OF A SPARE GATE
+# Worst arc at SS of each spare kind, driving one input and then 20 um of M2/M3 more.
+SPARE_COST_CELLS = INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L \
+                   AO22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L BUFx2_ASAP7_75t_L NOR2xp33_ASAP7_75t_L
+.PHONY: ghz-spare-cost
+ghz-spare-cost: $(FLOW_LIBS)
+	$(PYTHON) scripts/spare_cost.py --rc $(PLATFORM_DIR)/setRC.tcl --cells $(SPARE_COST_CELLS) \
+	  --libs $(filter-out %fakeram_256x64.lib %fakeram_256x128.lib,$(FLOW_LIBS))

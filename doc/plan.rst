@@ -736,6 +736,157 @@ Budgets
   0.2 mW of SLVT leakage), with the SLVT leakage stated apart. Static drop at
   most 3% per rail, about 1.3% expected with the scaled SRAM power.
 
+Spare cells: release 3.1
+========================
+
+Release 3.1 is the production base of the 1 GHz grade: 3.0's netlist, outline,
+pins, function and bench, with clusters of spare cells in its base layers, so
+that a later functional fix can be made in metal alone and signed off as such
+(``[frozen]`` keeping ``base_layers``). The level stays ``p3p_ransac_1ghz``
+under its locked limits. 3.0 is superseded as 2.0 was. It stays buildable from
+its release commit, and its final DEF digest stays in the digest table.
+
+Mix
+---
+
+The fixes a metal change is likely to need lie in control: the register block
+and its crossing, the AHB slave, job control in the sequencer, the pose
+emitter and ``irq``, the ingest and the bank write control. They need a few
+gates, a register bit or two and a read-mux leg, so one cluster holds:
+
+============  =====  =========================================================
+Cell          Count  Use
+============  =====  =========================================================
+SDFHx1        2      register bits, stitched and clocked like every flop
+AO22x1        1      enable mux in front of a spare flop, or a read-mux leg
+AOI22x1       1      inverting mux or read-mux leg
+OAI22x1       1      inverting and-or term
+NAND2x1       2      decode terms, or inverters for the flops' ``QN``
+NOR2x1        2      synchronous reset, decode terms
+XOR2x1        1      parity or compare bit
+INVx2         2      enable and output polarity
+BUFx2         1      a longer connection
+TIELOx1       2      ``spare_NN_low0`` (14 inputs) and ``spare_NN_low1`` (13)
+============  =====  =========================================================
+
+Two register bits with enable and synchronous reset can be built from one
+cluster: each bit takes a flop, a mux (AO22 or AOI22), a NOR2 with the reset,
+and an inverter on ``QN``, for which the NAND2s stand in when the two INVx2
+are used. The 15 cells take 1.954 um2. The spare flop is the scan map's twin
+of DFFHQNx1, as the scan swap makes every functional flop. No xp size is used:
+they are on the design's dont-use list, and a NOR2xp33 driving 20 um is 49 ps
+slower than driving one input, against 17 ps for a NOR2x1.
+
+Cost of a spare gate
+--------------------
+
+At SS, with a 30 ps input slew and one NAND2x1 input as the load, 20 um of
+M2/M3 adds 3.38 fF (``make ghz-spare-cost``, from the Liberty and the
+platform's layer capacitance):
+
+================  ============  =====================
+Cell              One input     With 20 um connection
+================  ============  =====================
+INVx2             11.1 ps       22.2 ps
+NAND2x1           20.6 ps       38.6 ps
+NOR2x1            17.0 ps       33.7 ps
+AOI22x1           20.9 ps       38.0 ps
+OAI22x1           21.2 ps       38.2 ps
+AO22x1            35.6 ps       51.2 ps
+XOR2x1            31.9 ps       43.4 ps
+BUFx2             27.0 ps       35.2 ps
+================  ============  =====================
+
+The wire's own delay is under 2 ps, and the 20 um at the gate's input adds a
+few ps at the driver it taps. An inserted gate therefore costs about 35 to
+40 ps at SS, so a metal fix closes only on a path with that much slack per
+gate. The control paths of 3.0 have it. The lanes, the divider, the sampler's
+multiply-high, the SPRT loop, the compare unit, the register file's reads and
+entry enables and the match slice do not: they met 1 GHz with SLVT or repair
+and keep well under 150 ps. They are not metal-fixable at 1 GHz, and they get
+sparse clusters only.
+
+Count and places
+----------------
+
+The spare stage (``flow/ghz/spares.tcl``) runs on the first placement, before
+the scan stitch. It finds by query the rows, the SRAMs with their 0.54 um row
+halo, the register file's box (the floorplan's ``regfile`` region) and the
+placed cells, and works on tiles of 16 rows (4.32 um):
+
+- The free area of a tile is its row area outside the halos and the register
+  file's box, 15,589.7 um2 in all.
+- Flops carry their unit in their names. A logic cell belongs to the unit of
+  the registers it feeds, found by running labels back from the flops through
+  the nets (18 passes, 822 cells that drive only ports or nothing keep none).
+- A tile where control logic takes at least a quarter of the cell area asks
+  one cluster per 280 um2 of free area (16.7 um apart), any other tile one per
+  900 um2. That gives 37 clusters: 27.6 from the control units (10.6 from the
+  ingest and bank control, 4.8 from the sequencer, 2.8 from the sampler) and
+  9.9 from the lanes, divider and register file.
+- The clusters are spread by k-means over the tiles weighted by what each
+  asks. A control cell still more than 17 um from every cluster then gets a
+  cluster at the free tile nearest it. The channels between the bank columns
+  are 15 um wide and 126 um tall, and their cells sit at the edges, which
+  takes 22 more, so the stage places 59 clusters, 885 cells and 115.3 um2
+  (0.42 points of the core). The spare check then holds every control cell to
+  20 um of a full cluster after placement, with the cells moved.
+- Each cell goes to the free sites nearest its cluster's point, in its row's
+  orientation, and is fixed. The timing-driven placement and the legalizer
+  place the design's cells around them.
+
+Ties, clocks and chains
+-----------------------
+
+- Each TIELOx1 drives at most 14 inputs. The gates' outputs are left open, so
+  a fix cuts an input from its tie net and connects it, and leaves the base
+  layers and the fill in place.
+- Gates, ties and tie nets carry a dont-touch mark, so every repair and
+  buffer-removal step passes them, and the SLVT swap skips the spare prefix.
+  The spare flops carry no mark, because it keeps the tree builder from
+  connecting them.
+- A spare flop is clocked from the port's net of ``clk``, an ungated sink that
+  the tree builder balances with every other register. A cluster takes
+  ``hclk`` instead where most flops within 10 um of its point are on ``hclk``,
+  which puts the clusters beside the AHB slave on its tree. A used spare then
+  captures within the register skew, like the flop it stands in for.
+- Spare flops are stitched into the chains by location like every flop, and
+  their links get hold repair at the neighbours' scan inputs like any link. An
+  unused flop holds ``D`` low.
+- The SRAM branches start at the port, so a tree that the builder makes
+  shallower with the spare flops among its sinks moves every lead down. The
+  tree stage puts a buffer between the port and the register tree's root
+  while the smallest lead is within 10 ps of its floor at FF. The buffer
+  delays every register alike and leaves the skew as it is.
+
+Names and sign-off
+------------------
+
+Every spare instance is ``spare_NN_<kind><i>`` (``spare_07_nand1``), its tie
+nets ``spare_NN_low0`` and ``spare_NN_low1``. The database keeps each
+cluster's unit, point and clock as a block property named ``spare_NN``.
+Sign-off's structure entries name the prefix ``spare_*`` alone, each with its
+reason. The spare map (cluster, place, cells by kind, tie nets, clock net,
+scan position) is written from the routed database as a hand-off view and
+checked against the final DEF.
+
+Targets of 3.1
+--------------
+
+- 3.0's timing, power and boundary targets, each measured again against 3.0:
+  ``clk`` setup at SS at least 0 ps and hold at FF at least 0 ps in both
+  modes, ``hclk`` and every port budget as locked, register skew at most 30 ps
+  with the spare flops counted as sinks, every SRAM lead at or over its floor
+  at the tree stage and routed, power at the workload at most 68 mW and static
+  drop at most 3% per rail.
+- SLVT at most 35% by the project's own count, and no SLVT spare.
+- Spares: 45 to 60 clusters, every control cell within 20 um of a full
+  cluster, starting utilization at most 0.5 points over 3.0's 56.11%.
+- The abstract equal to the 1.1 table, and the Liberty at SS and FF against
+  3.0's port by port, each move over 10 ps explained.
+- Every bench figure equal to 3.0's, since the RTL and the design description
+  are 3.0's.
+
 Targets
 =======
 
