@@ -98,7 +98,7 @@ CHECK_SIM_STEPS = model-test gen-test ucode-check unit-test bench-check eco-mode
                   compact-bench-check ghz-bench-check xcheck
 CHECK_FLOW_STEPS = place equiv early check-floorplan scan-shift compact-place compact-equiv compact-early \
                    compact-check-floorplan
-CHECK_GRADE_STEPS = ghz-place ghz-equiv ghz-early ghz-check-floorplan
+CHECK_GRADE_STEPS = ghz-place ghz-equiv ghz-early ghz-check-floorplan ghz-check-spares
 CHECK_STEPS = $(CHECK_SIM_STEPS) $(CHECK_FLOW_STEPS) $(CHECK_GRADE_STEPS)
 
 check: $(CHECK_STEPS)

@@ -62,7 +62,7 @@ $(GHZ_DIR)/floorplan.odb: $(call sums,$(GHZ_NETLIST) $(GHZ_SDC) flow/settings.tc
 	$(GHZ_RUN) flow/floorplan.tcl > $(GHZ_DIR)/floorplan.log 2>&1 || (tail -20 $(GHZ_DIR)/floorplan.log; exit 1)
 	$(PNR_LOG_CHECK) $(GHZ_DIR)/floorplan.log
 
-$(GHZ_DIR)/place.odb: $(call sums,$(GHZ_DIR)/floorplan.odb $(GHZ_SCRIPTS) flow/ghz/place.tcl flow/scan_stitch.tcl)
+$(GHZ_DIR)/place.odb: $(call sums,$(GHZ_DIR)/floorplan.odb $(GHZ_SCRIPTS) flow/ghz/place.tcl flow/ghz/spares.tcl flow/scan_stitch.tcl)
 	$(GHZ_RUN) flow/ghz/place.tcl > $(GHZ_DIR)/place.log 2>&1 || (tail -20 $(GHZ_DIR)/place.log; exit 1)
 	$(PNR_LOG_CHECK) $(GHZ_DIR)/place.log
 
@@ -158,7 +158,7 @@ GHZ_AS_FLOW = FLOW_DIR=$(GHZ_DIR) LIB_DIR=$(LIB_DIR) BACK_DIR=$(GHZ_CHECKS) FLOW
               FLOW_VTS="$(GHZ_VTS)" FLOW_SDC=$(GHZ_SDC) SHIFT_SDC=$(GHZ_SHIFT_SDC) VIEWS_SCRIPT=flow/ghz/views.tcl \
               $(addprefix -o $(GHZ_DIR)/,$(GHZ_RESULTS))
 
-.PHONY: ghz-signoff ghz-checks ghz-views ghz-sram-hold ghz-picture ghz-slvt-picture
+.PHONY: ghz-signoff ghz-checks ghz-views ghz-sram-hold ghz-picture ghz-slvt-picture ghz-spare-picture
 
 ghz-signoff: $(GHZ_DIR)/final.gds $(GHZ_DIR)/design.json
 	signoff run $(GHZ_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D ghz=$(GHZ_DIR) $(GHZ_SIGNOFF_FLAGS) --out $(GHZ_SIGNOFF_DIR)
@@ -183,6 +183,7 @@ ghz-sram-hold: $(GHZ_DIR)/final.odb
 
 ghz-checks: $(GHZ_DIR)/final.odb
 	$(MAKE) ghz-check-floorplan
+	$(MAKE) ghz-check-spares ghz-check-spares-final
 	$(MAKE) scan-shift SCAN_NETLIST=$(GHZ_DIR)/final.v SCAN_DEF=$(GHZ_DIR)/p3p_ransac.scandef SCAN_DIR=$(GHZ_CHECKS)/scan
 	$(MAKE) regfile-report REGFILE_DB=$(GHZ_DIR)/final.odb REGFILE_PARASITICS=$(GHZ_SIGNOFF_DIR)/parasitics \
 	  REGFILE_NETLIST=$(GHZ_NETLIST) REGFILE_REPORT=$(GHZ_CHECKS)/regfile_report.txt $(GHZ_AS_FLOW)
@@ -193,16 +194,19 @@ ghz-checks: $(GHZ_DIR)/final.odb
 	$(MAKE) pin-table-check $(GHZ_AS_FLOW)
 	$(MAKE) worst-paths WORST_PATHS_DB=$(GHZ_DIR)/final.odb WORST_PATHS_PARASITICS=$(GHZ_SIGNOFF_DIR)/parasitics \
 	  WORST_PATHS_REPORT=$(GHZ_CHECKS)/worst_paths.txt $(GHZ_AS_FLOW)
-	$(MAKE) ghz-picture ghz-slvt-picture
+	$(MAKE) ghz-picture ghz-slvt-picture ghz-spare-picture
 	$(MAKE) ghz-sram-hold
 	$(PYTHON) scripts/eco_compare.py --new-layout $(ECO_SIGNOFF_DIR) $(GHZ_SIGNOFF_DIR) > $(GHZ_CHECKS)/compare.rst; \
 	  status=$$?; cat $(GHZ_CHECKS)/compare.rst; exit $$status
 
 ghz-views: $(GHZ_DIR)/final.odb
 	$(MAKE) views $(GHZ_AS_FLOW) VIEWS_SIGNOFF=$(GHZ_SIGNOFF_DIR) REGFILE_REPORT=$(GHZ_CHECKS)/regfile_report.txt
+	$(MAKE) ghz-spare-map
 	$(MAKE) ghz-lef-check
 	$(MAKE) -s ghz-boundary-1-1 > $(GHZ_CHECKS)/boundary_compare_1_1.txt; status=$$?; \
 	  cat $(GHZ_CHECKS)/boundary_compare_1_1.txt; exit $$status
+	$(MAKE) -s ghz-boundary-3-0 > $(GHZ_CHECKS)/boundary_compare_3_0.txt; status=$$?; \
+	  cat $(GHZ_CHECKS)/boundary_compare_3_0.txt; exit $$status
 
 # BOUNDARY AGAINST RELEASE 1.1
 # The grade keeps the 1.1 outline and pins. Its abstract is held to a committed table of
@@ -222,12 +226,27 @@ ghz-boundary-1-1: $(GHZ_DIR)/final.odb
 	  VIEWS_SIGNOFF=$(GHZ_SIGNOFF_DIR)
 	$(PYTHON) scripts/compare_boundary.py $(GHZ_BOUNDARY_1_1) $(GHZ_DIR)/views_check --ports 20
 
+# Release 3.1 is held to 3.0's timing models port by port, at 10 ps.
+GHZ_BOUNDARY_3_0 = runs/ghz_3_0_boundary
+
+.PHONY: ghz-boundary-3-0
+ghz-boundary-3-0: $(GHZ_DIR)/final.odb
+	$(MAKE) $(GHZ_DIR)/views_check/boundary_ss.tsv $(GHZ_DIR)/views_check/boundary_ff.tsv $(GHZ_AS_FLOW) \
+	  VIEWS_SIGNOFF=$(GHZ_SIGNOFF_DIR)
+	$(PYTHON) scripts/compare_boundary.py $(GHZ_BOUNDARY_3_0) $(GHZ_DIR)/views_check --ports 10
+
 # LAYOUT AND SLVT PICTURES
 ghz-picture: $(GHZ_DIR)/final.odb
 	mkdir -p $(GHZ_CHECKS)
 	FLOW_DIR=$(GHZ_DIR) FLOW_LEFS="$(GHZ_LEFS)" PICTURE=$(GHZ_CHECKS)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/compact/picture.tcl > $(GHZ_CHECKS)/picture.log 2>&1
 	test -s $(GHZ_CHECKS)/layout.png
+
+ghz-spare-picture: $(GHZ_DIR)/final.odb
+	mkdir -p $(GHZ_CHECKS)
+	FLOW_DIR=$(GHZ_DIR) FLOW_LEFS="$(GHZ_LEFS)" PICTURE=$(GHZ_CHECKS)/spares.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -exit flow/ghz/spare_picture.tcl > $(GHZ_CHECKS)/spare_picture.log 2>&1
+	test -s $(GHZ_CHECKS)/spares.png
 
 ghz-slvt-picture: $(GHZ_DIR)/final.odb
 	mkdir -p $(GHZ_CHECKS)
@@ -320,3 +339,34 @@ SPARE_COST_CELLS = INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI2
 ghz-spare-cost: $(FLOW_LIBS)
 	$(PYTHON) scripts/spare_cost.py --rc $(PLATFORM_DIR)/setRC.tcl --cells $(SPARE_COST_CELLS) \
 	  --libs $(filter-out %fakeram_256x64.lib %fakeram_256x128.lib,$(FLOW_LIBS))
+
+# SPARE CELLS OF RELEASE 3.1
+# The spare check holds the placed and the routed layout to the spare-cell convention.
+# The spare map goes with the hand-off views and is checked against the routed DEF
+# and the scan definition before it is kept.
+# Starting utilization of 3.0 in percent, its cells and macros over the core.
+GHZ_BASE_UTILIZATION = 56.11
+GHZ_SPARE_MAP = $(GHZ_DIR)/views/p3p_ransac_spares.tsv
+GHZ_SPARE_CHECK = $(PYTHON) scripts/check_spares.py --floorplan $(GHZ_DIR)/floorplan.def \
+  --scandef $(GHZ_DIR)/p3p_ransac.scandef --settings flow/settings.tcl --grade-settings flow/ghz/settings.tcl \
+  --base-utilization $(GHZ_BASE_UTILIZATION) $(addprefix --lef ,$(GHZ_CELL_LEFS))
+
+.PHONY: ghz-check-spares ghz-check-spares-final ghz-spare-map
+ghz-check-spares: $(GHZ_DIR)/place.odb
+	$(GHZ_SPARE_CHECK) $(GHZ_DIR)/place.def
+
+# The routed layout is also held to the unit and clock recorded with each cluster,
+# which only the database holds and the map carries.
+ghz-check-spares-final: $(GHZ_SPARE_MAP)
+	$(GHZ_SPARE_CHECK) $(GHZ_DIR)/final.def --map $(GHZ_SPARE_MAP)
+
+ghz-spare-map: $(GHZ_SPARE_MAP)
+
+$(GHZ_SPARE_MAP): $(GHZ_DIR)/final.odb $(call sums,scripts/spare_map.tcl scripts/check_spare_map.py \
+                    scripts/check_spares.py flow/ghz/settings.tcl flow/scan_lib.tcl)
+	mkdir -p $(@D)
+	SPARE_MAP=$@ $(GHZ_RUN) scripts/spare_map.tcl > $(@D)/spare_map.log 2>&1 || \
+	  { grep -h '^FAIL' $(@D)/spare_map.log || tail -5 $(@D)/spare_map.log; exit 1; }
+	$(PNR_LOG_CHECK) $(@D)/spare_map.log
+	$(PYTHON) scripts/check_spare_map.py $@ --def $(GHZ_DIR)/final.def --scandef $(GHZ_DIR)/p3p_ransac.scandef \
+	  --grade-settings flow/ghz/settings.tcl $(addprefix --lef ,$(GHZ_CELL_LEFS))

@@ -197,17 +197,52 @@ proc earliest_input_flop {sram} {
   return $earliest
 }
 
+proc sram_leads {srams} {
+  global sram_branches dbu
+  set leads {}
+  foreach sram $srams {
+    set name [$sram getName]
+    lassign [dict get $sram_branches $name] buffer pin_point
+    set branch [ff_arrival "$name/clk" late]
+    set lead [expr {[earliest_input_flop $sram] - $branch}]
+    set floor [expr {(0.10 * $branch + 30.6) / 0.95}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    puts [format "sram clock lead: %.1f ps at ff over a floor of %.1f ps, D %.1f ps, buffer %.1f um from its aim, %s" \
+      $lead $floor $branch [expr {[distance [list $buffer_x $buffer_y] $pin_point] / double($dbu)}] $name]
+    dict set leads $name [expr {$lead - $floor}]
+  }
+  return $leads
+}
+
+# REGISTER TREE DELAY
+# With the spare flops among its sinks the builder can choose a shallower tree than
+# 3.0's, which moves every register earlier and every SRAM's lead down by as much, since
+# the branches start at the port. While the smallest lead is within the margin of its
+# floor, one more buffer goes between the port and the register tree's root. It delays
+# every register alike, so the register skew and the branches stay as they are.
+set root_delays 0
+while 1 {
+  set margin [tcl::mathfunc::min {*}[dict values [sram_leads $srams]]]
+  puts [format "sram clock lead: smallest %.1f ps over its floor, %d root delay buffers" $margin $root_delays]
+  if {$margin >= $sram_lead_margin || $root_delays == $root_delay_limit} break
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sram_clock_driver_* [[$iterm getInst] getName]]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $loads] != 1} { error "the register tree of clk has [llength $loads] roots, 1 expected" }
+  set root [[[$block findITerm [lindex $loads 0]] getInst] getLocation]
+  insert_buffer -buffer_cell $root_delay_buffer -load_pins [get_pins $loads] \
+    -location [list [expr {double([lindex $root 0]) / $dbu}] [expr {double([lindex $root 1]) / $dbu}]] \
+    -buffer_name clock_root_delay_$root_delays -net_name clock_root_delay_$root_delays
+  incr root_delays
+  detailed_placement
+  estimate_parasitics -placement
+}
 set short {}
-foreach sram $srams {
-  set name [$sram getName]
-  lassign [dict get $sram_branches $name] buffer pin_point
-  set branch [ff_arrival "$name/clk" late]
-  set lead [expr {[earliest_input_flop $sram] - $branch}]
-  set floor [expr {(0.10 * $branch + 30.6) / 0.95}]
-  lassign [$buffer getLocation] buffer_x buffer_y
-  puts [format "sram clock lead: %.1f ps at ff over a floor of %.1f ps, D %.1f ps, buffer %.1f um from its aim, %s" \
-    $lead $floor $branch [expr {[distance [list $buffer_x $buffer_y] $pin_point] / double($dbu)}] $name]
-  if {$lead < $floor} { lappend short $name }
+dict for {name margin} [sram_leads $srams] {
+  if {$margin < 0} { lappend short $name }
 }
 if {[llength $short] > 0} {
   error "[llength $short] SRAMs lead their input flops by less than the floor: $short"

@@ -14,6 +14,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # FIRST PLACEMENT
 # A quick placement by wire length alone gives the scan stitch its locations.
 global_placement -skip_io -density $place_density -random_seed $place_seed
+
+# SPARE CELLS
+# The spare clusters go in on the first placement, so that the chains take their flops
+# by location and the timing-driven placement works around them.
+source flow/ghz/spares.tcl
 source flow/scan_stitch.tcl
 
 # GLOBAL PLACEMENT

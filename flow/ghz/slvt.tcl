@@ -64,6 +64,7 @@ proc slvt_swap {label margin cap} {
   set kept [sram_input_flops $block]
   foreach inst [$block getInsts] {
     if {[regexp {^u_reset_sync\.|^u_cdc_handshake\..*sync} [$inst getName]]} { dict set kept [$inst getName] 1 }
+    if {[string match ${::spare_prefix}* [$inst getName]]} { dict set kept [$inst getName] 1 }
   }
 
   for {set round 1} {$round <= $slvt_rounds} {incr round} {

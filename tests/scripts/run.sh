@@ -541,6 +541,106 @@ else
     -o "$build/early_ir/place.odb" COMPACT_DIR="$build/early_ir" COMPACT_EARLY_ACTIVITY="$build/garbled_activity.tcl"
 fi
 
+# SPARE CELLS
+# A small generated layout with two full clusters passes the spare check. Each copy
+# below carries one fault, made by a sed script on the layout, the scan definition or
+# the floorplan, and must fail in the expected words.
+spares="$build/spares"
+if ! python3 tests/cases/spares/make_layout.py "$spares"; then
+  echo "CHECK TEST FAIL the spare layout could not be generated"
+  failures+=("spares_layout")
+fi
+spare_lefs=()
+for lef in asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef; do
+  spare_lefs+=(--lef "$FLOW_HOME/platforms/asap7/lef/$lef")
+done
+
+spare_check() {
+  local layout=$1 scandef=$2 floorplan=$3
+  shift 3
+  python3 scripts/check_spares.py "$layout" --scandef "$scandef" --floorplan "$floorplan" "${spare_lefs[@]}" \
+    --grade-settings flow/ghz/settings.tcl --base-utilization "$(cat "$spares/base_utilization")" "$@"
+}
+
+if ! spare_check "$spares/place.def" "$spares/p3p_ransac.scandef" "$spares/floorplan.def" > "$build/spares_clean.log" 2>&1; then
+  echo "CHECK TEST FAIL the generated spare layout fails the spare check, see $build/spares_clean.log"
+  failures+=("spares_clean")
+fi
+
+# Edits one input file of the clean layout and runs the check on the copy.
+spare_case() {
+  local name=$1 pattern=$2 file=$3 edit=$4
+  shift 4
+  local inputs=("$spares/place.def" "$spares/p3p_ransac.scandef" "$spares/floorplan.def")
+  local index
+  for index in 0 1 2; do
+    if [ "$(basename "${inputs[$index]}")" = "$file" ]; then
+      sed "$edit" "${inputs[$index]}" > "$spares/$name.$file"
+      if cmp -s "${inputs[$index]}" "$spares/$name.$file"; then
+        echo "CHECK TEST FAIL $name edit did not apply to $file"
+        failures+=("$name")
+        return
+      fi
+      inputs[$index]="$spares/$name.$file"
+    fi
+  done
+  expect_command_failure "$name" "$pattern" spare_check "${inputs[@]}" "$@"
+}
+
+spare_case spare_in_regfile "spare_01_nand0 at \(30.024 10.260\) lies inside the register-file box" place.def \
+  '/- spare_01_nand0 /s/( 28998 39690 ) FS/( 30024 10260 ) N/'
+spare_case spare_in_halo "spare_01_buf0 lies within 0.54 um of u_hyp_store" place.def \
+  '/- spare_01_buf0 /s/( 31158 40230 )/( 42876 40230 )/'
+spare_case spare_tie_fanout "spare_00_low0 has 15 loads, over 14" place.def \
+  '/- spare_00_low1 /s/ ( spare_00_aoi0 A1 )//; /- spare_00_low0 /s/ + USE SIGNAL ;/ ( spare_00_aoi0 A1 ) + USE SIGNAL ;/'
+spare_case spare_cluster_incomplete "cluster 01 is incomplete: 14 cells, missing \['buf0'\]" place.def \
+  '/- spare_01_buf0 /d; s/^COMPONENTS 45 ;/COMPONENTS 44 ;/; s/ ( spare_01_buf0 A )//'
+spare_case spare_unknown_kind "spare_00_mux0 \(BUFx2_ASAP7_75t_L\) is of no known spare kind" place.def \
+  's/spare_00_buf0/spare_00_mux0/'
+spare_case spare_off_chain "spare_00_flop1 is on no chain of the scandef" p3p_ransac.scandef '/spare_00_flop1 /d'
+spare_case spare_no_nets "DEF section NETS missing" place.def '/^NETS /,/^END NETS/d'
+spare_case spare_unparsed "place.def:213: unparsed line" place.def '/- spare_00_inv0 /s/( 8424 29700 )/( 8424 )/'
+spare_case spare_unparsed_scandef "scandef:12: unparsed line" p3p_ransac.scandef '12s/( IN SI )/( IN D )/'
+spare_case spare_no_region "floorplan.def: DEF section REGIONS missing" floorplan.def '/^REGIONS /,/^END REGIONS/d'
+spare_case spare_placed "spare_00_xor0 is PLACED, not FIXED" place.def '/- spare_00_xor0 /s/+ FIXED/+ PLACED/'
+spare_case spare_off_site "spare_00_ao0 at \(10.584 30.240\) S is on no row site" place.def '/- spare_00_ao0 /s/ N ;$/ S ;/'
+spare_case spare_span "cluster 00 has a cell [0-9.]+ um from its centre, over 5.0 um" place.def \
+  '/- spare_00_buf0 /s/( 11124 30240 )/( 21114 30240 )/'
+spare_case spare_slvt "spare flavour: spare_00_inv1 is INVx2_ASAP7_75t_SL" place.def \
+  's/- spare_00_inv1 INVx2_ASAP7_75t_L/- spare_00_inv1 INVx2_ASAP7_75t_SL/'
+spare_case spare_dont_use "spare_00_nor1 is NOR2xp33_ASAP7_75t_L, on the dont-use list" place.def \
+  's/- spare_00_nor1 NOR2x1_ASAP7_75t_L/- spare_00_nor1 NOR2xp33_ASAP7_75t_L/'
+spare_case spare_reach "1 control cells lie over 20 um from a full cluster" place.def \
+  's/( 7992 28080 ) N/( 50004 4050 ) N/'
+spare_case spare_gate_output "spare_00_nand0/Y drives ahb_hwdata\[1\]" place.def \
+  '/- ahb_hwdata\[1\] /s/ + USE SIGNAL ;/ ( spare_00_nand0 Y ) + USE SIGNAL ;/'
+spare_case spare_on_clock "spare_00_inv0/A is on the clock net clk" place.def \
+  '/- spare_00_low0 /s/ ( spare_00_inv0 A )//; /- clk (/s/ + USE SIGNAL ;/ ( spare_00_inv0 A ) + USE SIGNAL ;/'
+spare_case spare_gated "spare_00_flop1/CLK passes the clock gate u_cfg_regs.u_gate.u_icg" place.def \
+  '/- clk (/s/ ( spare_00_flop1 CLK )//; /- gclk_cfg /s/ + USE SIGNAL ;/ ( spare_00_flop1 CLK ) + USE SIGNAL ;/'
+spare_case spare_clock_mix "spare_01_flop1 shifts on clk in chain_1, whose flops shift on hclk" place.def \
+  '/- hclk (/s/ ( spare_01_flop1 CLK )//; /- clk (/s/ + USE SIGNAL ;/ ( spare_01_flop1 CLK ) + USE SIGNAL ;/'
+spare_case spare_scan_enable "spare_01_flop0/SE is on ahb_hwdata\[1\], not on scan_en" place.def \
+  '/- scan_en /s/ ( spare_01_flop0 SE )//; /- ahb_hwdata\[1\] /s/ + USE SIGNAL ;/ ( spare_01_flop0 SE ) + USE SIGNAL ;/'
+spare_case spare_flop_output "spare_01_flop1/QN drives _001_/B, which is not a scan input" place.def \
+  '/- ahb_hwdata\[1\] /s/ ( _001_ B )//; /- spare_01_flop1_scan /s/ + USE SIGNAL ;/ ( _001_ B ) + USE SIGNAL ;/'
+spare_case spare_tie_load "spare_00_low1 of spare_00_tie1 reaches _001_/A, not an input of its cluster" place.def \
+  '/- ahb_hwdata\[0\] /s/ ( _001_ A )//; /- spare_00_low1 /s/ + USE SIGNAL ;/ ( _001_ A ) + USE SIGNAL ;/'
+spare_case spare_numbering "cluster numbers are not 00 to 01, \[1\] missing" place.def 's/spare_01_/spare_02_/g'
+
+# A cluster recorded on another clock than its flops reach, the 3.0 figure given a
+# point too low, and grade settings without the spare settings.
+printf 'cluster\tunit\tclock\n00\tu_cfg_regs\thclk\n01\tu_ahb_slave\thclk\n' > "$spares/recorded.tsv"
+expect_command_failure spare_recorded_clock "spare_00_flop0 is a sink of clk, cluster 00 is recorded on hclk" \
+  spare_check "$spares/place.def" "$spares/p3p_ransac.scandef" "$spares/floorplan.def" --map "$spares/recorded.tsv"
+expect_command_failure spare_utilization "starting utilization [0-9.]+% is [0-9.]+ points over" \
+  spare_check "$spares/place.def" "$spares/p3p_ransac.scandef" "$spares/floorplan.def" \
+  --base-utilization "$(awk '{ print $1 - 1 }' "$spares/base_utilization")"
+printf 'source flow/settings.tcl\n' > "$spares/no_spare_settings.tcl"
+expect_command_failure spare_no_settings "does not set spare_prefix, spare_control_area" \
+  spare_check "$spares/place.def" "$spares/p3p_ransac.scandef" "$spares/floorplan.def" \
+  --grade-settings "$spares/no_spare_settings.tcl"
+
 if [ ${#failures[@]} -gt 0 ]; then
   echo "check tests failed: ${failures[*]}"
   exit 1
