@@ -817,20 +817,25 @@ placed cells, and works on tiles of 16 rows (4.32 um):
 - The free area of a tile is its row area outside the halos and the register
   file's box, 15,589.7 um2 in all.
 - Flops carry their unit in their names. A logic cell belongs to the unit of
-  the registers it feeds, found by running labels back from the flops through
-  the nets (18 passes, 822 cells that drive only ports or nothing keep none).
+  the registers it feeds, found by running labels back from the flops and
+  macros through the nets (18 passes). The few cells that feed only ports take
+  the label of their drivers.
 - A tile where control logic takes at least a quarter of the cell area asks
   one cluster per 280 um2 of free area (16.7 um apart), any other tile one per
-  900 um2. That gives 37 clusters: 27.6 from the control units (10.6 from the
+  900 um2. That gives 38 clusters: 27.7 from the control units (10.6 from the
   ingest and bank control, 4.8 from the sequencer, 2.8 from the sampler) and
   9.9 from the lanes, divider and register file.
 - The clusters are spread by k-means over the tiles weighted by what each
-  asks. A control cell still more than 17 um from every cluster then gets a
-  cluster at the free tile nearest it. The channels between the bank columns
-  are 15 um wide and 126 um tall, and their cells sit at the edges, which
-  takes 22 more, so the stage places 59 clusters, 885 cells and 115.3 um2
-  (0.42 points of the core). The spare check then holds every control cell to
-  20 um of a full cluster after placement, with the cells moved.
+  asks. A control cell or signal pin still more than 18 um from every cluster
+  then gets one: of the free tiles within 18 um of the farthest, the one that
+  brings the most cells within reach. The pins stand for the port buffers and
+  the result registers, which go beside them later. The channels between the
+  bank columns are 15 um wide and 126 um tall, and their cells sit at the
+  edges, which takes 21 more, so the stage places 59 clusters, 885 cells and
+  115.3 um2 (0.42 points of the core). The pins over the west bank column
+  are out of reach of any free tile and are only reported. The spare check
+  then holds every control cell to 20 um of a full cluster, with the cells
+  moved.
 - Each cell goes to the free sites nearest its cluster's point, in its row's
   orientation, and is fixed. The timing-driven placement and the legalizer
   place the design's cells around them.
@@ -856,8 +861,10 @@ Ties, clocks and chains
 - The SRAM branches start at the port, so a tree that the builder makes
   shallower with the spare flops among its sinks moves every lead down. The
   tree stage puts a buffer between the port and the register tree's root
-  while the smallest lead is within 10 ps of its floor at FF. The buffer
-  delays every register alike and leaves the skew as it is.
+  while a lead is under its floor at FF. The buffer delays every register
+  alike and leaves the skew as it is, but each picosecond of lead is taken
+  from the hold of the registers that capture the SRAMs' read data, so no
+  buffer goes in while every lead meets its floor.
 
 Names and sign-off
 ------------------
