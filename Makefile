@@ -118,8 +118,8 @@ check-grade-steps:
 # WHOLE SIGN-OFF
 # From a clean checkout: the flow to GDS, the sign-off command, then the project's own
 # checks of what the command does not measure, for release 1.0, the ECO (1.1), the
-# compact derivative (2.1) and the 1 GHz grade (3.0). Each level's final DEF is first
-# compared with its digest.
+# compact derivative (2.1) and the 1 GHz grade (3.1, with spare cells). Each level's
+# final DEF is first compared with its digest.
 signoff: gds
 	$(MAKE) def-digest-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS) --out build/signoff/p3p_ransac
@@ -134,5 +134,5 @@ signoff: gds
 	$(MAKE) eco-mutant-proofs
 	$(MAKE) def-digest-check DIGEST_LEVEL=2.1
 	$(MAKE) compact-signoff
-	$(MAKE) def-digest-check DIGEST_LEVEL=3.0
+	$(MAKE) def-digest-check DIGEST_LEVEL=3.1
 	$(MAKE) ghz-signoff

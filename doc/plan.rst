@@ -809,8 +809,9 @@ sparse clusters only.
 Count and places
 ----------------
 
-The spare stage (``flow/ghz/spares.tcl``) runs on the first placement, before
-the scan stitch. It finds by query the rows, the SRAMs with their 0.54 um row
+The spare stage (``flow/ghz/spares.tcl``) runs on the timing-driven global
+placement, where the cells stand near their final places, and the scan stitch
+follows it. It finds by query the rows, the SRAMs with their 0.54 um row
 halo, the register file's box (the floorplan's ``regfile`` region) and the
 placed cells, and works on tiles of 16 rows (4.32 um):
 
@@ -822,20 +823,22 @@ placed cells, and works on tiles of 16 rows (4.32 um):
   the label of their drivers.
 - A tile where control logic takes at least a quarter of the cell area asks
   one cluster per 280 um2 of free area (16.7 um apart), any other tile one per
-  900 um2. That gives 38 clusters: 27.7 from the control units (10.6 from the
-  ingest and bank control, 4.8 from the sequencer, 2.8 from the sampler) and
-  9.9 from the lanes, divider and register file.
+  900 um2. That gives 39 clusters: 29.5 from the control units (9.9 from the
+  ingest and bank control, 5.8 from the sequencer, 3.3 from the sampler) and
+  9.8 from the lanes, divider and register file.
 - The clusters are spread by k-means over the tiles weighted by what each
   asks. A control cell or signal pin still more than 18 um from every cluster
   then gets one: of the free tiles within 18 um of the farthest, the one that
   brings the most cells within reach. The pins stand for the port buffers and
   the result registers, which go beside them later. The channels between the
   bank columns are 15 um wide and 126 um tall, and their cells sit at the
-  edges, which takes 21 more, so the stage places 59 clusters, 885 cells and
+  edges, which takes 20 more, so the stage places 59 clusters, 885 cells and
   115.3 um2 (0.42 points of the core). The pins over the west bank column
   are out of reach of any free tile and are only reported. The spare check
   then holds every control cell to 20 um of a full cluster, with the cells
-  moved.
+  moved. The cells of the clock tree and of the scan network (repeaters whose
+  outputs reach only scan enables, scan inputs and scan outputs) belong to no
+  unit and are not counted.
 - Each cell goes to the free sites nearest its cluster's point, in its row's
   orientation, and is fixed. The timing-driven placement and the legalizer
   place the design's cells around them.
@@ -853,7 +856,8 @@ Ties, clocks and chains
 - A spare flop is clocked from the port's net of ``clk``, an ungated sink that
   the tree builder balances with every other register. A cluster takes
   ``hclk`` instead where most flops within 10 um of its point are on ``hclk``,
-  which puts the clusters beside the AHB slave on its tree. A used spare then
+  and the cluster nearest the centre of the ``hclk`` flops takes it in any
+  case, so that a fix in the AHB slave finds a register on its clock. A used spare then
   captures within the register skew, like the flop it stands in for.
 - Spare flops are stitched into the chains by location like every flop, and
   their links get hold repair at the neighbours' scan inputs like any link. An

@@ -347,6 +347,28 @@ def scan_ends(layout, outputs, net):
     return ends
 
 
+# SCAN NETWORK
+# Repeaters whose outputs reach only scan enables, scan inputs and scan output ports
+# carry the test network, as the tree's buffers carry the clock, and belong to no unit.
+def scan_network(layout, outputs):
+    repeaters = {name for name, (master, place) in layout["components"].items() if REPEATER.match(master)}
+    network = set()
+    changed = True
+    while changed:
+        changed = False
+        for name in sorted(repeaters - network):
+            ends = []
+            for pin in outputs.get(master_of(layout, name), ()):
+                net = layout["pin_net"].get((name, pin))
+                ends.extend(loads(layout, outputs, net) if net else [])
+            if ends and all((component == "PIN" and pin.startswith("scan_out")) or
+                            (component != "PIN" and FLOP.match(master_of(layout, component)) and pin in ("SE", "SI")) or
+                            component in network for component, pin in ends):
+                network.add(name)
+                changed = True
+    return network
+
+
 # UNITS
 # Flops and named cells carry their unit in their names. Each other cell takes the unit
 # that most of its labelled loads have, visited from the registers back to the inputs.
@@ -861,6 +883,9 @@ def main():
     # CONTROL REACH
     clocks, tree = clock_nets(layout, outputs)
     excluded = set(spares) | tree
+    scan = scan_network(layout, outputs)
+    print(f"scan network: {len(scan)} repeaters on scan enables and scan links alone, not control cells")
+    excluded |= scan
     excluded |= {name for name, (master, place) in layout["components"].items()
                  if PHYSICAL.match(master) or TIE.match(master)}
     check_reach(layout, sizes, outputs, inputs, grade, full, boxes, excluded)

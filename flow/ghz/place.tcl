@@ -12,20 +12,20 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # FIRST PLACEMENT
-# A quick placement by wire length alone gives the scan stitch its locations.
 global_placement -skip_io -density $place_density -random_seed $place_seed
-
-# SPARE CELLS
-# The spare clusters go in on the first placement, so that the chains take their flops
-# by location and the timing-driven placement works around them.
-source flow/ghz/spares.tcl
-source flow/scan_stitch.tcl
 
 # GLOBAL PLACEMENT
 # Timing-driven weights the register file's read paths and the port paths, which the
 # latency budgets leave no room for. Routability-driven lets cells swell where the
 # operand buses crowd the routes, up to the default inflation.
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+# SPARE CELLS
+# The spare clusters go in on the global placement, where the cells stand near their
+# final places, so that the reach measured here holds after legalization. The chains
+# are stitched by location after them, so that they take the spare flops as well.
+source flow/ghz/spares.tcl
+source flow/scan_stitch.tcl
 
 # REPAIR AND LEGALIZATION
 # The density cap over the register file steers the global placer only. The legalizer

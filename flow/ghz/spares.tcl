@@ -308,14 +308,12 @@ proc spread {points count} {
   return [lmap centre $centres { nearest $centre $places }]
 }
 
-# Each cluster serves the unit with most cell area in its tile, and is clocked as most
-# flops within 10 um of it are, so that those next to the AHB slave take hclk.
 set centres [spread $points $count]
 
 # REACH
-# A control cell farther than the placing reach from every point gets a point at the
-# free tile nearest it. The spare check allows a little more, since cells still move
-# in the timing-driven placement and the clusters spread round their points.
+# Control cells farther than the placing reach from every point get more points. The
+# spare check allows a little more, since cells still move in legalization and repair
+# and the clusters spread round their points.
 set control_places {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -391,6 +389,9 @@ dict for {index flag} $beyond {
   puts "spare reach: control cell at [lmap value [lindex $control_places $index] { expr {$value / double($dbu)} }] um has no free tile within reach"
 }
 
+# Each cluster serves the unit with most cell area in its tile, and is clocked as most
+# flops within 10 um of it are. The cluster nearest the centre of the hclk flops takes
+# hclk in any case, so that a fix in the AHB slave finds a register on its clock.
 set clusters {}
 foreach point $centres {
   lassign $point x y
@@ -409,6 +410,25 @@ foreach point $centres {
   set clock [expr {[dict get $clocks hclk] > [dict get $clocks clk] ? "hclk" : "clk"}]
   lappend clusters [list $unit $clock $point]
 }
+set sum_x 0.0
+set sum_y 0.0
+set hclk_flops 0
+foreach flop $flop_places {
+  lassign $flop flop_x flop_y root
+  if {$root ne "hclk"} continue
+  set sum_x [expr {$sum_x + $flop_x}]
+  set sum_y [expr {$sum_y + $flop_y}]
+  incr hclk_flops
+}
+if {$hclk_flops == 0} { error "no flop on hclk found" }
+set hclk_centre [list [expr {$sum_x / $hclk_flops}] [expr {$sum_y / $hclk_flops}]]
+set nearest_index 0
+for {set index 1} {$index < [llength $clusters]} {incr index} {
+  if {[manhattan [lindex $clusters $index 2] $hclk_centre] < [manhattan [lindex $clusters $nearest_index 2] $hclk_centre]} {
+    set nearest_index $index
+  }
+}
+lset clusters $nearest_index 1 hclk
 
 # PLACES
 # Each cell goes to the free sites nearest its cluster's point, in the orientation of
