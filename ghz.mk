@@ -1,9 +1,10 @@
-# 1 GHZ SPEED GRADE (RELEASE 3.0)
+# 1 GHZ SPEED GRADE (RELEASE 3.1)
 # The 1.1 function in the 1.1 outline and pins at 1 GHz on clk. Its netlist is the 1.1
 # RTL synthesized again for a 1.000 ns clock with LVT cells alone. The floorplan is the
 # 1.0 script run in the grade's folder. The later stages are its own, under flow/ghz,
 # since they read both cell flavours: they place SLVT twins by slack up to the cap and
-# keep every repair step to LVT.
+# keep every repair step to LVT. Release 3.1 adds clusters of spare cells in the
+# placement stage. Release 3.0, without them, is built from its release commit.
 
 GHZ_DIR ?= build/ghz
 GHZ_BACK = $(GHZ_DIR)/back

@@ -609,3 +609,65 @@ the trace of 1.1 at 1 GHz and run r23 the grade's layouts and sign-off.
      - the grade's register-file report on the routed database (r23):
        worst enable setup +144.7 ps, worst read +143.1 ps at SS; no gate
        needed its twin
+
+Spare cells of release 3.1
+==========================
+
+The plan of release 3.1 (spare cells in the base layers of the 1 GHz grade)
+was reviewed by reading, in one pass: the spare flops against the clock tree,
+scan shift and hold, the delay of a spare gate on a fix path, the area and
+coverage figures, and the tie arrangement against the electrical rules. Run
+r27 holds the layout attempts and the sign-off of 3.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 25 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Spare flops hung on the root of ``clk`` outside the balanced tree see
+       their clock 35 to 47 ps early at FF and about 60 ps at SS. A scan
+       link from a spare to its neighbour then falls from +9.2 to about
+       -38 ps in shift at FF, and a used spare takes all of 3.0's setup
+       slack from the path it captures.
+     - Spare flops are ordinary sinks of the ungated ``clk`` tree, or of the
+       ``hclk`` tree near the AHB slave, balanced by the tree builder. They
+       carry no dont-touch mark, are stitched by location and get hold
+       repair at their neighbours' scan inputs like any link.
+     - r27: the builder counted 6,753 ``clk`` sinks (3.0: 6,637) and 102 on
+       ``hclk``; the spare check finds every spare flop an ungated sink of
+       its cluster's tree and on its chain; sign-off hold at FF in both
+       modes and the register skew, in the record against 3.0
+   * - S2
+     - serious
+     - A NOR2xp33 driving 20 um adds 48 ps at SS for the load alone, so one
+       inserted gate on an ingest path costs more than 3.0's +60.2 ps. The
+       xp sizes are also on the dont-use list.
+     - x1 sizes throughout, and the plan states the cost of a gate (35 to
+       40 ps at SS) and the units that are not metal-fixable at 1 GHz.
+     - ``make ghz-spare-cost`` (NOR2xp33 +49.4 ps for 20 um, NOR2x1
+       +16.7 ps); the spare check's count by kind: only the listed x1 and
+       x2 LVT masters, and SDFHx1 as the scan map's twin of DFFHQNx1
+   * - S3
+     - moderate
+     - The placeable area was taken as 11,360 um2 where about 18,500 um2 is
+       free, and 40 clusters over it stand 21.5 um apart, which breaks the
+       20 um coverage.
+     - The count follows from the free area the insertion finds for each
+       unit (one cluster per 280 um2 over control logic, 900 um2 over the
+       datapath), with clusters added where a control cell is out of reach.
+     - r27: 15,589.7 um2 free outside halos and the register-file box, 39
+       clusters by area and 20 for reach; the spare check: every control
+       cell within 18.6 um routed, starting utilization +0.42 points
+   * - S4
+     - moderate
+     - One TIELO per cluster drives 26 or 27 inputs, over a usual fanout
+       limit, and repair cannot split a tie net that it must not touch.
+     - Two TIELOx1 a cluster, 14 and 13 inputs.
+     - the spare check's tie fanout (59 nets of 14 loads, 59 of 13);
+       sign-off's electrical check

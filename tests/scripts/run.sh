@@ -612,6 +612,9 @@ spare_case spare_dont_use "spare_00_nor1 is NOR2xp33_ASAP7_75t_L, on the dont-us
   's/- spare_00_nor1 NOR2x1_ASAP7_75t_L/- spare_00_nor1 NOR2xp33_ASAP7_75t_L/'
 spare_case spare_reach "1 control cells lie over 20 um from a full cluster" place.def \
   's/( 7992 28080 ) N/( 50004 4050 ) N/'
+# A scan-link repeater that also feeds logic is a control cell again, and far away it fails.
+spare_case spare_scan_repeater_logic "1 control cells lie over 20 um from a full cluster" place.def \
+  's/- hold1 BUFx2_ASAP7_75t_L + PLACED ( 13014 31050 ) FS/- hold1 BUFx2_ASAP7_75t_L + PLACED ( 50004 4050 ) FS/; /- ahb_hwdata\[1\] (/s/ ( _001_ B )//; /- hold1_y /s/ + USE SIGNAL ;/ ( _001_ B ) + USE SIGNAL ;/'
 spare_case spare_gate_output "spare_00_nand0/Y drives ahb_hwdata\[1\]" place.def \
   '/- ahb_hwdata\[1\] /s/ + USE SIGNAL ;/ ( spare_00_nand0 Y ) + USE SIGNAL ;/'
 spare_case spare_on_clock "spare_00_inv0/A is on the clock net clk" place.def \
