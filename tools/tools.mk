@@ -13,8 +13,9 @@ GHZ_COUNT_RUN = gatesyn counts $(addprefix --lib ,$(SYNTH_LIBS)) --top p3p_ransa
 PNR_RUN = taskset -c $(FLOW_CPUS) laypnr -exit
 
 # A constraint that names nothing is only a warning in the layout tool, so its log is
-# searched for these and the stage fails on any.
-PNR_LOG_CHECK = ! grep -E 'STA-036[0-9]|STA-0473'
+# searched for these and the stage fails on any. OpenSTA prints the same numbers
+# without the prefix.
+PNR_LOG_CHECK = ! grep -E 'STA-036[0-9]|STA-0473|(Warning|Error) (36[0-9]|473):'
 PNR_IR_SUMMARY = grep -E '^(Net|Worstcase IR drop|Percentage drop)'
 
 # EQUIVALENCE
@@ -46,3 +47,8 @@ equiv: $(FLOW_DIR)/place.odb
 # WORKLOAD CYCLE TRACE
 # The simulator runs the bench with the trace monitor as a second top.
 CYCLE_TRACE_SIMULATE = timeout 600 poppy sim --top p3p_ransac_tb --top cycle_trace_monitor --seed 1 --threads 1 -f
+
+# TIMING OF THE DELIVERED VIEWS
+# The 1 GHz grade's views are timed in OpenSTA, the timer of sign-off: the layout tool's
+# timer read the B1 arc of AO33x2 6.4 ps slower at the same slew and load (run r27).
+STA_RUN = taskset -c $(FLOW_CPUS) sta -no_splash -exit
