@@ -157,6 +157,7 @@ GHZ_RESULTS = final.odb final.def final.v final.gds p3p_ransac.scandef route.odb
               place.odb place.def floorplan.odb synth/p3p_ransac.v
 GHZ_AS_FLOW = FLOW_DIR=$(GHZ_DIR) LIB_DIR=$(LIB_DIR) BACK_DIR=$(GHZ_CHECKS) FLOW_NETLIST=$(GHZ_NETLIST) \
               FLOW_VTS="$(GHZ_VTS)" FLOW_SDC=$(GHZ_SDC) SHIFT_SDC=$(GHZ_SHIFT_SDC) VIEWS_SCRIPT=flow/ghz/views.tcl \
+              VIEWS_TIMING_RUN="$(STA_RUN)" \
               $(addprefix -o $(GHZ_DIR)/,$(GHZ_RESULTS))
 
 .PHONY: ghz-signoff ghz-checks ghz-views ghz-sram-hold ghz-picture ghz-slvt-picture ghz-spare-picture

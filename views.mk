@@ -19,6 +19,7 @@ VIEWS_FILES = $(VIEWS_DIR)/p3p_ransac.gds $(VIEWS_DIR)/p3p_ransac.lef $(VIEWS_DI
 # The delivered views are timed as an integrator would and compared with this sign-off run.
 VIEWS_SIGNOFF ?= build/signoff/p3p_ransac
 VIEWS_TIMING_CORNERS = ss ff
+VIEWS_TIMING_RUN ?= $(PNR_RUN)
 VIEWS_TIMING_DIR ?= $(VIEWS_DIR)/timing
 VIEWS_TIMING_SDC_DIR ?= $(VIEWS_DIR)/sdc
 VIEWS_TIMING_TABLES = $(foreach corner,$(VIEWS_TIMING_CORNERS),$(VIEWS_TIMING_DIR)/func_$(corner).tsv)
@@ -122,7 +123,7 @@ $(VIEWS_TIMING_DIR)/func_%.tsv: $(VIEWS_DIR)/p3p_ransac.v $(VIEWS_DIR)/spef/p3p_
 	mkdir -p $(@D)
 	TIMING_LIBS="$(call corner_libs,$*)" TIMING_NETLIST=$(VIEWS_DIR)/p3p_ransac.v \
 	  TIMING_SPEF=$(VIEWS_DIR)/spef/p3p_ransac_$*.spef TIMING_SDC=$(VIEWS_TIMING_SDC_DIR)/p3p_ransac_func_$*.sdc \
-	  TIMING_TABLE=$@ $(PNR_RUN) scripts/views_timing.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
+	  TIMING_TABLE=$@ $(VIEWS_TIMING_RUN) scripts/views_timing.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
 	$(PNR_LOG_CHECK) $(@:.tsv=.log)
 
 check-views-timing: $(VIEWS_TIMING_TABLES)

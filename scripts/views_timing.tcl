@@ -1,12 +1,19 @@
-set_thread_count $env(FLOW_THREADS)
+if {[llength [info commands set_thread_count]]} { set_thread_count $env(FLOW_THREADS) }
 
 # DELIVERED VIEWS
 # Only what an integrator gets: the kit's Liberty of the corner, the netlist, the
 # parasitics and the constraints of the views.
 foreach lib $env(TIMING_LIBS) { read_liberty $lib }
 read_verilog $env(TIMING_NETLIST)
-if {![link_design -no_black_boxes p3p_ransac]} {
-  puts "Error: the netlist holds cells that no Liberty file describes"
+link_design p3p_ransac
+set masters {}
+foreach cell [get_cells *] { dict set masters [get_property $cell ref_name] 1 }
+set unknown {}
+foreach master [dict keys $masters] {
+  if {![llength [get_lib_cells -quiet */$master]]} { lappend unknown $master }
+}
+if {[llength $unknown] > 0} {
+  puts "Error: the netlist holds cells that no Liberty file describes: $unknown"
   exit 1
 }
 read_spef $env(TIMING_SPEF)
@@ -24,7 +31,7 @@ foreach {check side} {setup max hold min} {
     set clock [get_property $end endpoint_clock]
     puts $out [join [list $check [format %.3f [get_property $end slack]] \
       [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]] \
-      [expr {$clock eq "" ? "-" : [get_name $clock]}]] "\t"]
+      [expr {$clock in {"" NULL} ? "-" : [get_name $clock]}]] "\t"]
   }
   puts "$check: [llength $ends] endpoints"
 }
