@@ -20,19 +20,19 @@ p3p_ransac_1ghz,bench_cycles,217796
 p3p_ransac_1ghz,bench_job_cycles,29838
 p3p_ransac_1ghz,bench_pose_overhead_cycles,94
 p3p_ransac_1ghz,bench_score_cycles_per_point,5
-p3p_ransac_1ghz,cell_area_um2,6913
+p3p_ransac_1ghz,cell_area_um2,6943.03
 p3p_ransac_1ghz,core_area_um2,27627.1
 p3p_ransac_1ghz,die_area_um2,28355.9
 p3p_ransac_1ghz,excepted_endpoints,340
 p3p_ransac_1ghz,exceptions,14
-p3p_ransac_1ghz,hold_slack_ns,0.007593
+p3p_ransac_1ghz,hold_slack_ns,0.008773
 p3p_ransac_1ghz,max_delays_ns,1
 p3p_ransac_1ghz,period_ns,1
-p3p_ransac_1ghz,power_mw,66.1734
-p3p_ransac_1ghz,setup_slack_ns,0.06019
+p3p_ransac_1ghz,power_mw,66.1914
+p3p_ransac_1ghz,setup_slack_ns,0.066786
 p3p_ransac_1ghz,synth_cells,43192
-p3p_ransac_1ghz,timed_endpoints,29067
-p3p_ransac_1ghz,wire_length_um,492252
+p3p_ransac_1ghz,timed_endpoints,29303
+p3p_ransac_1ghz,wire_length_um,468554
 p3p_ransac_compact,bench_cycles,217273
 p3p_ransac_compact,bench_job_cycles,29838
 p3p_ransac_compact,bench_pose_overhead_cycles,94
