@@ -180,6 +180,71 @@ cells) add 0.16 uW to it, so the grade's leakage is that of an LVT design. The
 static drop read by sign-off is 1.29% on VDD and 1.27% on VSS with the SRAM
 power scaled to 1 GHz (2.36 and 4.12 mW).
 
+Release 3.1, spare cells
+========================
+
+Release 3.1 is the production base of the 1 GHz grade: 3.0's netlist,
+function, bench, outline and pins, with 59 clusters of spare cells (885 cells,
+115.27 um2) fixed in the base layers, so that a later fix can be made in metal
+alone. It replaces 3.0 in the SoC at the same footprint: ``make ghz-lef-check``
+holds the abstract to the committed 1.1 table (254 pins, 270 port shapes), and
+the level, limits, clocks, modes and port budgets are 3.0's.
+
+The timing models move against 3.0 (``make ghz-boundary-3-0``, 3.1 less 3.0,
+run r27; every figure is in ``runs/r27_boundary_compare_3_0.txt``):
+
+======  =============================  ==========================================
+Corner  Arc                            Change, ps
+======  =============================  ==========================================
+SS      pose outputs and ``irq``       -73 to +18
+SS      ``pose_tready`` setup, hold    setup +6 to +13, hold -17 to -15
+SS      match inputs setup             +12 to +43 (more setup asked)
+SS      match inputs hold              -61 to -5
+SS      AHB outputs                    +2 to +20
+SS      AHB inputs                     setup -53 to -4, hold -8 to +46
+======  =============================  ==========================================
+
+Most of it follows the two trees, which the builder made again with the spare
+flops among the sinks. The ``clk`` registers' mean insertion is 249.4 ps at SS
+(3.0: 272.5) and 144.6 ps at FF (159.4), so the pose outputs leave earlier,
+the match inputs ask more setup and less hold, each by about the change of
+insertion. ``hclk``'s tree has one more level, 88.5 ps at SS against 62.3 ps,
+so the AHB outputs leave later and its inputs ask less setup and more hold.
+The largest moves beyond that, ``pose_tdata[8]`` and ``[16]`` (up to -73 ps)
+and ``match_tuser`` hold (-61 ps), are on nets placed again around the spares.
+They were not traced path by path. Every port budget is met with room
+(match +77.5 ps, pose +150.4 ps, AHB +909.0 ps setup at SS).
+
+Metal-only changes
+------------------
+
+The spare map (``build/ghz/views/p3p_ransac_spares.tsv``, written by
+``scripts/spare_map.tcl`` from the routed database and checked against the
+final DEF and the scan definition) lists each cluster with its unit, grid
+point, centre and box, its cells by kind with their places, its two tie nets
+and their loads, its flops' clock net and root clock, and their chain and
+position. A fix is made as follows:
+
+1. Pick the cluster nearest the logic to change. Every control cell has a
+   full cluster within 18.6 um (run r27); the datapath has one per 900 um2.
+2. Cut each input that the fix uses from its tie net and connect it to the
+   functional net, and connect the gate's output to its loads. The tie cells
+   stay, with fewer loads.
+3. For a register bit, use a spare flop of a cluster on the right clock. Its
+   ``D`` comes from the cluster's AO22 (enable mux) or straight from the
+   logic. Its clock pin is already a balanced leaf of its tree, and its
+   ``QN`` already drives the next flop's scan input, so the chain is kept; a
+   functional load on ``QN`` adds to that link.
+4. Route the change in the metal layers and sign it off with a ``[frozen]``
+   table that keeps ``base_layers`` against 3.1's final DEF, so that any cell
+   or fill moved fails.
+
+An inserted gate costs about 35 to 40 ps at SS with 20 um of connection at
+each end (``make ghz-spare-cost``), so a fix can close where the control paths
+have that much slack. The lanes, the divider, the sampler's multiply-high,
+the SPRT loop, the compare unit, the register file's reads and entry enables
+and the match slice cannot take a spare gate at 1 GHz.
+
 Views
 =====
 
@@ -195,6 +260,7 @@ View                                    Contents
                                         merged from the SRAM provider's GDS, where the
                                         cell names are ``fakeram_256x64`` and
                                         ``fakeram_256x128``.
+``p3p_ransac_spares.tsv``               the spare map of release 3.1 (grade only)
 ``p3p_ransac.lef``                      abstract with 252 signal pins, VDD and VSS on M9
                                         and every layer from M1 to M9 blocked over the die
 ``lib/p3p_ransac_{ss,tt,ff}.lib``       timing models, one corner each

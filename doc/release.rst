@@ -2,6 +2,56 @@
 p3p_ransac releases
 ==========================
 
+Release 3.1
+===========
+
+Release 3.1 is the production base of the 1 GHz grade: 3.0's netlist,
+function, bench, outline, pins and locked limits (level ``p3p_ransac_1ghz``),
+with 59 clusters of spare cells in its base layers for metal-only changes. A
+cluster holds two scan flops, eight gates of x1 and x2 size, a buffer and two
+ties, 15 cells and 1.954 um2. The spare stage (``flow/ghz/spares.tcl``) runs
+on the timing-driven placement: it counts one cluster per 280 um2 of free
+area over control logic and one per 900 um2 over the datapath (39), adds
+clusters until every control cell and pin is within 18 um (20), places them
+at legal sites and fixes them, and the chains are stitched after it. The
+spare flops are ordinary sinks of ``clk`` (58 clusters) or ``hclk`` (one,
+beside the AHB slave). The spare map is a hand-off view. 3.0 is superseded
+and is built from its release commit.
+
+Against 3.0 (run r27 against r23): setup +66.8 ps at SS (+60.2), hold
++8.8 ps (+7.6), register skew 17.1 ps (20.3), the smallest SRAM lead +1.8 ps
+over its floor at the tree stage (+14.3), 1,019 hold buffers (1,323), no SLVT
+cell (12), power 66.19 mW (66.17), static drop 1.29% (1.29%), register file
++125.8 ps read and +118.7 ps enable setup (+143.1 and +144.7), 48,418 placed
+cells (48,213), starting utilization 56.53% (56.11%). Every control cell is
+within 18.6 um of a full cluster. Every bench figure equals 3.0's.
+
+Release 3.1 is commit ``4c91fe6``. Run r27 on the session's build wrote its
+record (``runs/r27_spares_3_1.rst``). A whole ``make signoff`` of it from a
+fresh clone has not finished yet. The workload's cycle count, 217,796 against 1.1's
+217,273, is traced in run r25 (``runs/r25_cycle_trace.rst``): the 523 cycles
+are the configuration loads before the first frame, counted in the faster
+core clock. The SRAMs are memories, not macros, to the timer, which moves no
+lead (run r26).
+
+For the integrator
+------------------
+
+- The footprint is 1.1's and 3.0's. The timing models move against 3.0 mostly
+  with the clock trees (``clk`` 23 ps shorter at SS, ``hclk`` 26 ps longer);
+  the integration notes list each interface.
+- A metal-only change takes spares from the spare map and is signed off with
+  the base layers frozen; the integration notes give the steps and what a
+  spare gate can reach at 1 GHz.
+
+Open
+----
+
+- No metal-only change has been made on the spares, so the frozen sign-off
+  of one has not run.
+- The bearing bank of bank 0 leads its input flops by only 1.8 ps over its
+  floor at the tree stage (4.2 ps routed).
+
 Release 3.0
 ===========
 

@@ -10,35 +10,34 @@ pose on a second AXI4-Stream. Configuration arrives over AHB-Lite on an asynchro
 400 MHz fabric clock. Nine single-port SRAMs hold the correspondences and the
 hypothesis log.
 
-![Routed layout of release 3.0, run r23](doc/layout_3_0.png)
+![Routed layout of release 3.1, run r27](doc/layout_3_1.png)
 
-*Release 3.0, routed (run r23): the 1.1 floorplan, with the bank columns in the west, the
+*Release 3.1, routed (run r27): the 1.1 floorplan, with the bank columns in the west, the
 register-file box in the east with the lanes around it and the hypothesis RAM in the
-north-east.*
+north-east. Its spare clusters are shown in [doc/spares_3_1.png](doc/spares_3_1.png).*
 
 ## Status
 
-Five releases stand. **3.0** is the 1 GHz grade: the 1.1 function, bench and cycle counts
-at 1 GHz on `clk` in the outline and pins of 1.1, with its own locked limits and a
-netlist synthesized again for 1.000 ns. **2.1** is the compact derivative, the 1.1
-function at 70% starting utilization in a die 20% smaller, with the outline, pins and
-netlist of **2.0** (commit `43cc969`). **1.1** (commit `e3b4799`) is the macro at the
-specification's outline, made as an ECO on **1.0** (commit `03a3c3d`). The release note
-([doc/release.rst](doc/release.rst)) keeps the history.
+Six releases stand. **3.1** (commit `4c91fe6`) is the production base of the 1 GHz grade:
+3.0's netlist, function, bench, outline and pins with 59 clusters of spare cells in the base
+layers for metal-only changes. **3.0** (commit `e83034b` with `edaf5a5`) is the 1 GHz grade
+without spares, superseded and built from its release commit. **2.1** is the compact
+derivative, the 1.1 function at 70% starting utilization in a die 20% smaller, with the
+outline, pins and netlist of **2.0** (commit `43cc969`). **1.1** (commit `e3b4799`) is the
+macro at the specification's outline, made as an ECO on **1.0** (commit `03a3c3d`). The
+release note ([doc/release.rst](doc/release.rst)) keeps the history.
 
-Release 3.0 is commit `e83034b` with `edaf5a5`. Run r23, on the session's build of that commit, gave
-**SIGNOFF PASS** on `p3p_ransac_1ghz` and wrote its record; every own check and views
-check passed, and nothing stands in `signoff/pending`
-([runs/r23_ghz_3_0.rst](runs/r23_ghz_3_0.rst)). The trace of 1.1 at 1 GHz that set the
-grade's budgets is [runs/r22_ghz_trace.rst](runs/r22_ghz_trace.rst). The release run r24 from a
-fresh clone, `make signoff COMPACT_SIGNOFF_FLAGS=--release GHZ_SIGNOFF_FLAGS=--release`,
-gave **SIGNOFF PASS** on 1.0, 1.1, the register-block configuration of 1.1, 2.1 and 3.0,
-each with its final DEF digest and record compared; it stopped once at the 3.0 digest rule
-and finished after the include-order fix `edaf5a5`
-([runs/r24_release.rst](runs/r24_release.rst)).
+Run r27, on the session's build of 3.1, gave **SIGNOFF PASS** on `p3p_ransac_1ghz` and wrote
+its record; the spare check, the views checks and the other own checks passed, and nothing
+stands in `signoff/pending` ([runs/r27_spares_3_1.rst](runs/r27_spares_3_1.rst)). A whole `make signoff` of `4c91fe6` from a fresh clone has not finished yet.
+The cycle trace of the workload at 1.176 and 1.000 ns is
+[runs/r25_cycle_trace.rst](runs/r25_cycle_trace.rst), and the SRAMs' macro marks are
+[runs/r26_sram_macro_mark.rst](runs/r26_sram_macro_mark.rst).
 
 Open items, none of them judged by the sign-off verdict:
 
+- No metal-only change has been made on 3.1's spares, so the frozen sign-off of one has not
+  run.
 - The two survivors of the register-block draw of 1.1 (the reset of the SEED job copy
   and the reset value of the error flag) are proved equal only on the register block
   seen through the top level's read conditions, which are taken from the RTL by
@@ -46,43 +45,43 @@ Open items, none of them judged by the sign-off verdict:
 - The SRAMs have a typical-only timing view (derated by 10%) and no layout, so their
   timing and power are estimates and DRC and LVS take them as LEF pins. DRC reads a
   share of the die's windows, as the command draws them. The kit has no antenna rules.
-- 3.0's workload takes 217,796 cycles in all against 1.1's 217,273, while its job,
-  per-point and per-pose cycles are 1.1's. The configuration loads cross from the
-  400 MHz fabric clock into a faster core clock; that reading was not traced in a run.
-- In 2.1 the bearing bank of bank 0 leads its input flops by 4.5 ps over its floor at
-  the clock-tree stage (10.2 ps routed), the least of the nine SRAMs.
+- In 3.1 the bearing bank of bank 0 leads its input flops by 1.8 ps over its floor at the
+  clock-tree stage (4.2 ps routed), in 2.1 by 4.5 ps (10.2 ps routed).
 - 2.1's repair stage can put a result register's scan-link buffer in front of its port
-  when an inverter on the way also feeds logic; 3.0's script follows every load, 2.1's
+  when an inverter on the way also feeds logic; 3.x's script follows every load, 2.1's
   is released as it stands.
 - Scan capture has no constraints of its own, and no test patterns exist.
 
 ## Targets against measured results
 
 Slacks are the worst of each clock or interface in the sign-off timing, setup at SS and
-hold at FF. 3.0 figures are from run r23 (commit `e83034b`); 2.1 figures from run r20
-(commit `f83e02c`, record commit `99790db`); 1.1 figures from run r13 (commit `880ae32`).
+hold at FF. 3.1 figures are from run r27 (record commit `4c91fe6`); 3.0 figures from run r23
+(commit `e83034b`); 2.1 figures from run r20 (commit `f83e02c`, record commit `99790db`);
+1.1 figures from run r13 (commit `880ae32`).
 
-| Target (specification) | Limit | 3.0 (r23) | 2.1 (r20) | 1.1 (r13) |
-| --- | --- | --- | --- | --- |
-| `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 3.0: 1.000 ns; 1.x, 2.x: 1.176 ns; slack >= 0 | +60.2 ps | +89.2 ps | +66.9 ps |
-| `hclk` setup at SS, 75 ps uncertainty | 2.5 ns, slack >= 0 | +880.2 ps (an AHB input) | +894.5 ps | +889.8 ps |
-| Hold at FF, 8 ps uncertainty, `clk` / `hclk` | slack >= 0 | +7.6 ps / +12.4 ps | +9.8 ps / +12.7 ps | +8.4 ps / +12.1 ps |
-| Match stream, 530 ps each way | slack >= 0 | setup +81.5 ps, hold +16.3 ps | +165.9 ps, +18.6 ps | +130.5 ps, +22.8 ps |
-| Pose stream and `irq`, 470 ps each way | slack >= 0 | setup +138.9 ps, hold +43.3 ps | +275.9 ps, +42.5 ps | +330.7 ps, +43.3 ps |
-| AHB-Lite and `hresetn`, 1,250 ps each way | slack >= 0 | setup +880.2 ps, hold +16.5 ps | +894.5 ps, +18.3 ps | +889.8 ps, +9.8 ps |
-| Outline | 1.1, 3.0: 56%, die 28,300 to 28,400 um2; 2.x: 70%, die at most 23,000 um2 | core 189.486 x 145.8 um, 56.1%, die 28,356 um2 | core 169.506 x 130.41 um, 69.99%, die 22,758 um2 | core 189.486 x 145.8 um, 56.0%, die 28,356 um2 |
-| Cells | about 50,000 (ceiling 100,000) | 43,192 synthesized, 48,213 placed | 42,930, 49,520 | 42,930, 47,753 |
-| Signal layers M1 to M7, M8 and M9 for power | | met | met | met |
-| Throughput, three lanes | 5.0 cycles per point and pose | 5.000 | 5.000 | 5.000 |
-| Static IR drop per rail | 3%; SRAMs at 2.0 and 3.5 mW (3.0: 2.36 and 4.12) | 1.29% at 66.2 mW | 1.28% at 56.2 mW | 1.10% at 55.8 mW |
-| SLVT share of cells | at most 35% | 0.02% (12 cells, 0.16 uW of leakage at TT) | 0% | 0% |
-| Full scan and clock gating | | 8 chains (947 to 949 flops on `clk`, 100 on `hclk`), 41 clock gates | the same | the same |
-| Register file: every path meets timing, no exception | | 3,088 ends timed, none excepted | same | same |
-| Register-file report | cell area, worst read slack, wire share | 8,337 cells, 1,340.31 um2; +143.1 ps; 7.5%; enables +144.7 ps | 8,169 cells, 1,309.78 um2; +219.1 ps; 4.6% | 8,528 cells, 1,349.48 um2; +164.1 ps; 5.9% |
-| `clk` insertion and register skew, SS (with the port driver) | 3.0: skew at most 30 ps | 272.5 ps mean, 20.3 ps | 268.2 ps, 23.5 ps | 239.4 ps, 30.5 ps |
+| Target (specification) | Limit | 3.1 (r27) | 3.0 (r23) | 2.1 (r20) | 1.1 (r13) |
+| --- | --- | --- | --- | --- | --- |
+| `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 3.x: 1.000 ns; 1.x, 2.x: 1.176 ns; slack >= 0 | +66.8 ps | +60.2 ps | +89.2 ps | +66.9 ps |
+| `hclk` setup at SS, 75 ps uncertainty | 2.5 ns, slack >= 0 | +765.7 ps (registers), +909.0 ps (AHB inputs) | +880.2 ps (an AHB input) | +894.5 ps | +889.8 ps |
+| Hold at FF, 8 ps uncertainty, `clk` / `hclk` | slack >= 0 | +8.8 ps / +11.2 ps | +7.6 ps / +12.4 ps | +9.8 ps / +12.7 ps | +8.4 ps / +12.1 ps |
+| Match stream, 530 ps each way | slack >= 0 | setup +77.5 ps, hold +17.0 ps | setup +81.5 ps, hold +16.3 ps | +165.9 ps, +18.6 ps | +130.5 ps, +22.8 ps |
+| Pose stream and `irq`, 470 ps each way | slack >= 0 | setup +150.4 ps, hold +37.4 ps | setup +138.9 ps, hold +43.3 ps | +275.9 ps, +42.5 ps | +330.7 ps, +43.3 ps |
+| AHB-Lite and `hresetn`, 1,250 ps each way | slack >= 0 | setup +909.0 ps, hold +17.9 ps | setup +880.2 ps, hold +16.5 ps | +894.5 ps, +18.3 ps | +889.8 ps, +9.8 ps |
+| Outline | 1.1, 3.x: 56%, die 28,300 to 28,400 um2; 2.x: 70%, die at most 23,000 um2 | core 189.486 x 145.8 um, 56.5% with the spares, die 28,356 um2 | core 189.486 x 145.8 um, 56.1%, die 28,356 um2 | core 169.506 x 130.41 um, 69.99%, die 22,758 um2 | core 189.486 x 145.8 um, 56.0%, die 28,356 um2 |
+| Cells | about 50,000 (ceiling 100,000) | 43,192 synthesized, 48,418 placed (885 spares) | 43,192 synthesized, 48,213 placed | 42,930, 49,520 | 42,930, 47,753 |
+| Signal layers M1 to M7, M8 and M9 for power | | met | met | met | met |
+| Throughput, three lanes | 5.0 cycles per point and pose | 5.000 | 5.000 | 5.000 | 5.000 |
+| Static IR drop per rail | 3%; SRAMs at 2.0 and 3.5 mW (3.x: 2.36 and 4.12) | 1.29% at 66.2 mW | 1.29% at 66.2 mW | 1.28% at 56.2 mW | 1.10% at 55.8 mW |
+| SLVT share of cells | at most 35% | 0% (no SLVT cell) | 0.02% (12 cells, 0.16 uW of leakage at TT) | 0% | 0% |
+| Spare cells (3.1) | 45 to 60 clusters, control cells within 20 um, +0.5 points at most | 59 clusters, 885 cells, 115.27 um2; 18.60 um; +0.42 points | none | none | none |
+| Full scan and clock gating | | 8 chains (964 to 965 flops on `clk`, 102 on `hclk`), 41 clock gates | 8 chains (947 to 949 flops on `clk`, 100 on `hclk`), 41 clock gates | the same | the same |
+| Register file: every path meets timing, no exception | | 3,088 ends timed, none excepted | 3,088 ends timed, none excepted | same | same |
+| Register-file report | cell area, worst read slack, wire share | 8,329 cells, 1,317.35 um2; +125.8 ps; 5.3%; enables +118.7 ps | 8,337 cells, 1,340.31 um2; +143.1 ps; 7.5%; enables +144.7 ps | 8,169 cells, 1,309.78 um2; +219.1 ps; 4.6% | 8,528 cells, 1,349.48 um2; +164.1 ps; 5.9% |
+| `clk` insertion and register skew, SS (with the port driver) | 3.x: skew at most 30 ps | 249.4 ps mean, 17.1 ps | 272.5 ps mean, 20.3 ps | 268.2 ps, 23.5 ps | 239.4 ps, 30.5 ps |
 
-The run table is [runs/runs.csv](runs/runs.csv). The 3.0 run record with 1.1 beside it is
-[runs/r23_ghz_3_0.rst](runs/r23_ghz_3_0.rst), and 2.1's with 2.0 beside it is
+The run table is [runs/runs.csv](runs/runs.csv). The 3.1 run record with 3.0 beside it is
+[runs/r27_spares_3_1.rst](runs/r27_spares_3_1.rst), 3.0's with 1.1 beside it
+[runs/r23_ghz_3_0.rst](runs/r23_ghz_3_0.rst), and 2.1's with 2.0 beside it
 [runs/r20_compact_2_1.rst](runs/r20_compact_2_1.rst).
 
 ## How each release is built
@@ -94,14 +93,15 @@ The run table is [runs/runs.csv](runs/runs.csv). The 3.0 run record with 1.1 bes
 - **2.1**: `make compact-gds` lays out the 1.1 netlist again with the scripts in
   `flow/compact`, its own clock tree among them, and the 1.0 routing and finishing
   stages (`compact.mk`). Release 2.0 is built from its release commit `43cc969`.
-- **3.0**: `make ghz-gds` synthesizes the 1.1 RTL for 1.000 ns, runs the 1.0 floorplan in
-  `build/ghz` and the grade's own stages in `flow/ghz`, which place SLVT by slack within
-  the cap (`ghz.mk`).
+- **3.1**: `make ghz-gds` synthesizes the 1.1 RTL for 1.000 ns, runs the 1.0 floorplan in
+  `build/ghz` and the grade's own stages in `flow/ghz`, which place the spare clusters and
+  SLVT by slack within the cap (`ghz.mk`). Release 3.0 is built from its release commit
+  `e83034b` with `edaf5a5`.
 
-`make signoff` does 1.0, 1.1, 2.1 and 3.0 from a clean checkout, each with its final DEF
+`make signoff` does 1.0, 1.1, 2.1 and 3.1 from a clean checkout, each with its final DEF
 compared with the digest in `runs/final_def_digest.txt`, the sign-off command, the own
 checks and the hand-off views, and runs the register-block mutant configuration of 1.1
-whole; `COMPACT_SIGNOFF_FLAGS=--release GHZ_SIGNOFF_FLAGS=--release` give 2.1's and 3.0's
+whole; `COMPACT_SIGNOFF_FLAGS=--release GHZ_SIGNOFF_FLAGS=--release` give 2.1's and 3.1's
 runs the release bars. `make check` is the test command that CI runs.
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS counts),
