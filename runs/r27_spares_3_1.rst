@@ -132,11 +132,18 @@ spare clusters, cells, area            59, 885, 115.27     none
 starting utilization                   56.53%              56.11%
 =====================================  ==================  ==================
 
-The register file's read slack fell by 17.3 ps and its enable slack by
-26.0 ps. The worst read path (``u_sequencer.uword[174]`` to ``g_lane[1]``
-``op_b[4]``, 13 cells, 5.3% wire) and the worst enable (``stage_valid[2]`` to
-entry 0's gate) both start at the sequencer. The cause was not traced further
-than that, and both keep over 118 ps. The smallest
+The register file's enable slack fell by 26.0 ps, the one loss over 20 ps.
+Both releases' routed databases were extracted alike in the layout tool and
+the worst enable timed at SS (108.9 ps against 134.9 ps there). The data
+arrives at the gate within 7 ps of 3.0's (974.3 against 967.2 ps, from
+``u_sequencer.stage_valid[1]`` in both). The loss is on the capture side: in
+3.1's five-level tree the entry gates hang on a leaf right under the root
+buffer, so entry 0's gate sees its clock at 140.4 ps into the next cycle
+against 170.2 ps for 3.0's worst gate, three buffers down. The tree builder
+balances a gate's clock pin against the registers behind it, so a shallower
+tree puts the gates earlier. The enables keep +118.7 ps at sign-off. The read
+slack fell by 17.3 ps (``u_sequencer.uword[174]`` to ``g_lane[1]``
+``op_b[4]``, 13 cells, 5.3% wire); it was not traced further. The smallest
 SRAM lead, +1.8 ps over its floor at the tree stage, is the price of no root
 buffer, which attempt B showed would cost about 1,100 hold buffers.
 
