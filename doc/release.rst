@@ -27,8 +27,11 @@ cells (48,213), starting utilization 56.53% (56.11%). Every control cell is
 within 18.6 um of a full cluster. Every bench figure equals 3.0's.
 
 Release 3.1 is commit ``4c91fe6``. Run r27 on the session's build wrote its
-record (``runs/r27_spares_3_1.rst``). A whole ``make signoff`` of it from a
-fresh clone has not finished yet. The workload's cycle count, 217,796 against 1.1's
+record (``runs/r27_spares_3_1.rst``). Its release run r28, from a fresh
+clone, gave SIGNOFF PASS on 1.0, 1.1, the register-block configuration of
+1.1, 2.1 and 3.1 (the last two with the release bars), each with its DEF
+digest and record compared, and every own check and views check passed
+(``runs/r28_release.rst``). The workload's cycle count, 217,796 against 1.1's
 217,273, is traced in run r25 (``runs/r25_cycle_trace.rst``): the 523 cycles
 are the configuration loads before the first frame, counted in the faster
 core clock. The SRAMs are memories, not macros, to the timer, which moves no

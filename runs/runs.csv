@@ -30,3 +30,4 @@ r26,f3f59c6 (3.0 databases),SRAM macro marks and arrivals at the tree stage and 
 r27a,uncommitted flow before 7e26fa2 (session build),3.1 attempt A: tree stage,,,,,,,,,"spares on the first placement (59 clusters); tree stopped: bank 0 bearing lead 42.2 ps under its 43.3 ps floor (5-level tree, insertion 228 to 244 ps); with a root buffer at a 10 ps margin 1,422 hold buffers; spare reach 21 cells over 20 um placed, 58 routed"
 r27b,7e26fa2 (session build),3.1 attempt B: signoff (stopped at DRC),,,,,,,,,"labels through macros and drivers, pins as targets, 18 um reach (59 clusters); 3 cells over 20 um placed; root buffer at 10 ps margin gave 2,170 hold buffers, margin 0 gave 841; sign-off groups up to DRC pass, structure and equivalence with the spares included"
 r27,4c91fe6 (session build; record in 4c91fe6),3.1 attempt C: signoff (whole; --record),66.8,0,765.7,8.8 (FF),detailed route clean,0,6943.0,48418,"release 3.1 layout: SIGNOFF PASS (28); 59 spare clusters, 885 cells, 115.27 um2, reach 18.60 um routed; skew 17.1 ps; 0 SLVT; power 66.19 mW; IR 1.29%; smallest SRAM lead +1.8 ps over floor at the tree stage; 1,019 hold buffers; views timed in OpenSTA after the layout tool's timer read an AO33x2 arc 6.4 ps slow"
+r28,4c91fe6,"signoff (whole; all records compared; compact and 3.1 --release)",66.8,0,765.7,8.8 (FF),3.1: as r27 (final DEF equal to its digest),0,6943.0,48418,"release 3.1 from a fresh clone: SIGNOFF PASS on 1.0 (29), ECO (30), register-block configuration (30), 2.1 (29) and 3.1 (29) with the release bars; every digest and record compared; own checks, spare checks and views pass; CI 25 passed; script tests pass"

@@ -29,7 +29,10 @@ release note ([doc/release.rst](doc/release.rst)) keeps the history.
 
 Run r27, on the session's build of 3.1, gave **SIGNOFF PASS** on `p3p_ransac_1ghz` and wrote
 its record; the spare check, the views checks and the other own checks passed, and nothing
-stands in `signoff/pending` ([runs/r27_spares_3_1.rst](runs/r27_spares_3_1.rst)). A whole `make signoff` of `4c91fe6` from a fresh clone has not finished yet.
+stands in `signoff/pending` ([runs/r27_spares_3_1.rst](runs/r27_spares_3_1.rst)). The release run r28 from a fresh clone of `4c91fe6`, `make signoff
+COMPACT_SIGNOFF_FLAGS=--release GHZ_SIGNOFF_FLAGS=--release`, gave **SIGNOFF PASS** on 1.0,
+1.1, the register-block configuration of 1.1, 2.1 and 3.1, each with its final DEF digest and
+record compared, and every own check passed ([runs/r28_release.rst](runs/r28_release.rst)).
 The cycle trace of the workload at 1.176 and 1.000 ns is
 [runs/r25_cycle_trace.rst](runs/r25_cycle_trace.rst), and the SRAMs' macro marks are
 [runs/r26_sram_macro_mark.rst](runs/r26_sram_macro_mark.rst).
