@@ -17,7 +17,6 @@ foreach region [$block getRegions] {
   foreach box [$region getBoundaries] { lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
 }
 if {[llength $blocked] != 1} { error "the register-file box was not found" }
-set regfile_box [lindex $blocked 0]
 set halo [expr {round($macro_row_halo * $dbu)}]
 set macro_count 0
 foreach inst [$block getInsts] {
