@@ -10,8 +10,10 @@ fabric clock ``hclk``, and the two clocks are asynchronous. The job algorithm
 and its arithmetic, which fix every bit of the result, are specified in the
 design specification (sections Job algorithm and Arithmetic).
 
-This text describes release 1.1. Release 1.0 lacks the FRAME_SIZE register, so
-0x034 gets ERROR there.
+This text describes release 3.2. Release 3.2 adds the interrupt mask, CTRL
+bit 2 (IRQ_MASK). In releases 1.1 to 3.1 that bit is reserved, so it reads as
+0 and ignores writes, and ``irq`` is IRQ bit 0 itself. Release 1.0 also lacks
+the FRAME_SIZE register, so 0x034 gets ERROR there.
 
 Ports
 =====
@@ -31,7 +33,7 @@ Port                                                     Dir   Width  Clock     
 ``pose_tdata``                                           out   64     ``clk``       east   result beat
 ``pose_tvalid``, ``pose_tuser``, ``pose_tlast``          out   1      ``clk``       east   ``tuser`` on beat 0, ``tlast`` on beat 6
 ``pose_tready``                                          in    1      ``clk``       east
-``irq``                                                  out   1      ``clk``       east   level, set when a result packet has been taken
+``irq``                                                  out   1      ``clk``       east   level, IRQ bit 0 while CTRL.IRQ_MASK is 0
 ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``             in    1      ``hclk``      north  AHB-Lite slave
 ``ahb_haddr``                                            in    12     ``hclk``      north
 ``ahb_htrans``                                           in    2      ``hclk``      north
@@ -69,8 +71,9 @@ handshake of the beat with ``match_tlast`` set. N is the number of complete
 correspondences in the frame. ``match_tready`` falls in the cycle after the
 frame-ending handshake, so no beat of the next frame is taken, and it stays
 low until the last beat of the result packet has been accepted. With CTRL.HOLD
-set it also stays low until ``irq`` is cleared. Between frames, and after a
-core reset, beats without ``match_tuser`` are accepted and discarded.
+set it also stays low until IRQ bit 0 is cleared, whatever CTRL.IRQ_MASK
+holds. Between frames, and after a core reset, beats without ``match_tuser``
+are accepted and discarded.
 
 A malformed frame still ends with a result packet. Its pose words are zero,
 its inlier and iteration counts are zero and its stop reason is 3. The error
@@ -128,9 +131,19 @@ Error  Meaning                                          Stop   Meaning
 \                                                       3      no job (malformed frame)
 =====  ===============================================  =====  ========================================
 
-``irq`` is set in the cycle after the handshake of beat 6 and stays set until
-a 1 is written to IRQ bit 0. By the time ``irq`` is set, ITER_COUNT,
-BEST_INLIERS and FRAME_SIZE hold the packet's counts.
+IRQ bit 0 is set in the cycle after the handshake of beat 6 and stays set
+until a 1 is written to it. By the time it is set, ITER_COUNT, BEST_INLIERS
+and FRAME_SIZE hold the packet's counts.
+
+``irq`` is a flop output. After every ``clk`` edge it equals IRQ bit 0 AND NOT
+CTRL.IRQ_MASK, both taken as they stand after that edge. With the mask at 0,
+``irq`` rises in the cycle after the handshake of beat 6, as IRQ bit 0 does.
+A write to CTRL acts on ``irq`` at the edge at which the core applies it, so
+``irq`` falls at the edge that sets the mask and rises, with IRQ bit 0 set, at
+the edge that clears it. A clear of IRQ bit 0 reaches ``irq`` at the edge
+after the one that applies the write, the edge at which bit 0 itself clears.
+The mask changes only ``irq``. IRQ bit 0 still sets, reads and clears as
+above, and the wait of the match stream on CTRL.HOLD uses bit 0.
 
 FRAME_SIZE gives N of the frame that gave the packet, because N can differ
 from what the matcher sent. For a malformed frame N counts the complete
@@ -162,7 +175,7 @@ Writes to read-only registers are ignored and end OKAY.
      - RW
      - 0
      - bit 0 HOLD, bit 1 TABLE_LOADED (software sets it after writing the
-       stopping table)
+       stopping table), bit 2 IRQ_MASK (``irq`` held low while it is 1)
    * - 0x004
      - STATUS
      - RO
@@ -173,7 +186,7 @@ Writes to read-only registers are ignored and end OKAY.
      - IRQ
      - RW1C
      - 0
-     - bit 0 ``irq``
+     - bit 0, set when a result packet has been taken; write 1 to clear
    * - 0x00C
      - SEED
      - RW
@@ -243,7 +256,10 @@ extended to 32 bits.
 The job settings are SEED, MAX_ITER, CYCLE_BUDGET, THR2, the three SPRT
 registers, PROSAC_GROWTH and CTRL.TABLE_LOADED. A job uses the copy of them
 taken at its frame-ending handshake, so a write during a job applies to the
-next frame. CTRL.HOLD and IRQ act at once.
+next frame. CTRL.HOLD, CTRL.IRQ_MASK and IRQ act at once.
+
+Software that writes 1s to the reserved bits of CTRL sets IRQ_MASK from
+release 3.2 on, and then sees no ``irq``.
 
 Only word transfers (``hsize`` = 2) at word-aligned addresses are served.
 Byte and halfword transfers, misaligned word addresses and the unmapped range
@@ -354,9 +370,12 @@ time, for at least these lengths:
      - ``pose_tvalid`` low in reset, which can cut a packet. The next packet
        starts with ``pose_tuser`` as always.
      - unaffected
-   * - ``irq``, ITER_COUNT, BEST_INLIERS, FRAME_SIZE
-     - cleared
+   * - IRQ bit 0, ``irq``, ITER_COUNT, BEST_INLIERS, FRAME_SIZE
+     - cleared. ``irq`` is low from the first ``clk`` edge of the reset.
      - kept
+   * - CTRL.IRQ_MASK
+     - cleared, as the other configuration registers
+     - kept, and ``irq`` keeps following IRQ bit 0 AND NOT IRQ_MASK
    * - SRAM contents
      - kept. The stopping table counts as unloaded until TABLE_LOADED is set
        again.
@@ -419,8 +438,30 @@ Requests that meet
        this frame, and one applied at it or later to the next frame.
    * - configuration write during a job
      - applies to the next frame
-   * - write of 1 to IRQ in the cycle that a packet completes
-     - ``irq`` stays set, so no completion is lost
+   * - write of 1 to IRQ whose clear meets a completion, at the edge after
+       the one that applies the write
+     - IRQ bit 0 stays set, so that completion is not lost
+   * - write of 1 to IRQ applied at the edge of a completion
+     - bit 0 sets at that edge and the clear takes it at the next one, so
+       that completion is lost, as in releases 1.1 to 3.1
+   * - CTRL write that sets IRQ_MASK, applied at the edge of a completion
+     - IRQ bit 0 sets and ``irq`` stays low. CTRL reads IRQ_MASK as 1 and
+       ``irq`` is never high with it.
+   * - CTRL write that clears IRQ_MASK, applied at the edge of a completion
+     - ``irq`` rises at that edge, as without the mask
+   * - completion while IRQ_MASK is 1
+     - IRQ bit 0 sets and reads as 1, ``irq`` stays low. It rises at the
+       edge that applies a write clearing the mask, unless bit 0 was
+       cleared first.
+   * - clear of IRQ bit 0 while IRQ_MASK is 1
+     - bit 0 clears, ``irq`` stays low, and a later clear of the mask
+       leaves ``irq`` low
+   * - CTRL write and IRQ write one after the other
+     - never applied at one edge, since the core applies one access at a
+       time. Each acts on ``irq`` as above, in the order the transfers were
+       served.
+   * - CTRL write with HOLD and IRQ_MASK set while a packet completes
+     - the match stream waits for IRQ bit 0 to clear, with ``irq`` low
    * - AHB access while the core is in reset
      - ERROR, no effect
    * - AHB access while the fabric is in reset
