@@ -8,6 +8,8 @@ ECO_SYNTH_RUN = SYNTH_OUT=$(ECO_DIR)/synth SYNTH_SDC=$(FLOW_SDC) SYNTH_RTL="$(EC
                 taskset -c $(FLOW_CPUS) gatesyn tools/synth.tcl
 GHZ_SYNTH_RUN = SYNTH_OUT=$(GHZ_DIR)/synth SYNTH_SDC=$(GHZ_SDC) SYNTH_RTL="$(ECO_RTL_FILES)" \
                 taskset -c $(FLOW_CPUS) gatesyn tools/synth.tcl
+MASK_SYNTH_RUN = SYNTH_OUT=$(MASK_DIR)/synth SYNTH_SDC=$(GHZ_SDC) SYNTH_RTL="$(MASK_RTL_FILES)" \
+                 taskset -c $(FLOW_CPUS) gatesyn tools/synth.tcl
 COUNT_RUN = gatesyn counts $(addprefix --lib ,$(SYNTH_LIBS)) --top p3p_ransac $(FLOW_NETLIST)
 GHZ_COUNT_RUN = gatesyn counts $(addprefix --lib ,$(SYNTH_LIBS)) --top p3p_ransac $(GHZ_NETLIST)
 PNR_RUN = taskset -c $(FLOW_CPUS) laypnr -exit
