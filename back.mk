@@ -92,6 +92,9 @@ WORST_PATHS_DB ?= $(FLOW_DIR)/final.odb
 WORST_PATHS_PARASITICS ?= build/signoff/p3p_ransac/parasitics
 WORST_PATHS_REPORT ?= build/checks/worst_paths.txt
 WORST_PATHS_PART = $(basename $(WORST_PATHS_REPORT))
+# The 1 GHz grade names its delivered netlist and OpenSTA, as sign-off times it.
+WORST_PATHS_NETLIST ?=
+WORST_PATHS_RUN ?= $(PNR_RUN)
 
 worst-paths: $(WORST_PATHS_DB) $(CORNER_LIBS_SS) $(CORNER_LIBS_FF) scripts/worst_paths.tcl scripts/annotation.tcl
 	@mkdir -p $(dir $(WORST_PATHS_REPORT))
@@ -100,7 +103,8 @@ worst-paths: $(WORST_PATHS_DB) $(CORNER_LIBS_SS) $(CORNER_LIBS_FF) scripts/worst
 	  corner=$${run%%:*}; check=$${run#*:}; part=$(WORST_PATHS_PART)_$$corner; \
 	  BACK_CORNERS=$$(echo $$corner | tr A-Z a-z) WORST_PATHS_CHECK=$$check WORST_PATHS_DB=$(WORST_PATHS_DB) \
 	  WORST_PATHS_SPEF=$(WORST_PATHS_PARASITICS)/$$corner.spef WORST_PATHS_REPORT=$$part.txt \
-	    $(PNR_RUN) scripts/worst_paths.tcl > $$part.log 2>&1 || { \
+	  WORST_PATHS_NETLIST=$(WORST_PATHS_NETLIST) \
+	    $(WORST_PATHS_RUN) scripts/worst_paths.tcl > $$part.log 2>&1 || { \
 	    grep -h '^FAIL' $$part.log || { echo "FAIL: worst paths stopped at $$corner"; tail -5 $$part.log; }; \
 	    exit 1; }; \
 	  cat $$part.txt >> $(WORST_PATHS_REPORT); \

@@ -1,6 +1,15 @@
 source flow/settings.tcl
-source flow/corners.tcl
 source scripts/annotation.tcl
+
+# TIMER
+# With a netlist named, the run is in OpenSTA, sign-off's timer, on the netlist with the
+# one corner's Liberty. Otherwise it is in the layout tool on the database.
+set netlist [expr {[info exists env(WORST_PATHS_NETLIST)] ? $env(WORST_PATHS_NETLIST) : ""}]
+if {$netlist eq ""} {
+  source flow/corners.tcl
+} else {
+  set corners $env(BACK_CORNERS)
+}
 set corner [lindex $corners 0]
 
 proc fail {message} {
@@ -21,11 +30,19 @@ switch $check {
   default { fail "WORST_PATHS_CHECK is '$check', not setup or hold" }
 }
 if {[llength $corners] != 1} { fail "one corner per session, not $corners" }
-if {![file readable $database]} { fail "cannot read the database $database" }
 if {$spef eq "" || ![file readable $spef]} { fail "cannot read parasitics '$spef'" }
 
 # DESIGN AND CLOCKS
-if {[catch {read_db $database} message]} { fail "database $database not read: $message" }
+if {$netlist eq ""} {
+  if {![file readable $database]} { fail "cannot read the database $database" }
+  if {[catch {read_db $database} message]} { fail "database $database not read: $message" }
+} else {
+  if {![file readable $netlist]} { fail "cannot read the netlist $netlist" }
+  foreach lib $env(CORNER_LIBS_[string toupper $corner]) { read_liberty $lib }
+  if {[catch {read_verilog $netlist} message]} { fail "netlist $netlist not read: $message" }
+  link_design p3p_ransac
+  set database $netlist
+}
 set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -54,10 +71,8 @@ proc is_load {pin} {
   return [expr {$direction eq "input"}]
 }
 
-proc launch_arrival {path delay} {
-  set first_point [lindex [get_property $path points] 0]
-  set start [get_property $first_point pin]
-  set first [get_property $first_point arrival]
+proc launch_arrival {points period delay} {
+  lassign [lindex $points 0] start first
   if {[get_property $start is_port]} { return $first }
   set clock_pins {}
   foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
@@ -70,27 +85,23 @@ proc launch_arrival {path delay} {
 
   # A launch arrival that is not within one period before the first point belongs to
   # another clock edge than the path's, and would give a wrong delay.
-  set period [get_property [get_property $path startpoint_clock] period]
   if {![string is double -strict $launch] || $launch >= $first || $first - $launch > $period} {
     fail "launch arrival '$launch' ps at [get_full_name [lindex $clock_pins 0]] does not fit the first arrival $first ps"
   }
   return $launch
 }
 
-proc path_figures {path delay} {
+proc path_figures {start points period delay} {
   global unannotated
-  set points [get_property $path points]
-  set start [get_full_name [get_property $path startpoint]]
   if {[llength $points] < 2} { fail "the path from $start has [llength $points] points" }
-  set start_pin [get_property [lindex $points 0] pin]
+  set start_pin [lindex $points 0 0]
   set start_cell [expr {[get_property $start_pin is_port] ? "" : [get_full_name [get_cells -of_objects $start_pin]]}]
 
   set wire_delay 0.0
   set previous ""
   set cells {}
   foreach point $points {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
+    lassign $point pin arrival
     if {[is_load $pin]} {
       if {$previous ne ""} { set wire_delay [expr {$wire_delay + $arrival - $previous}] }
     } else {
@@ -105,7 +116,7 @@ proc path_figures {path delay} {
     set previous $arrival
   }
 
-  list [expr {$previous - [launch_arrival $path $delay]}] $wire_delay [dict size $cells]
+  list [expr {$previous - [launch_arrival $points $period $delay]}] $wire_delay [dict size $cells]
 }
 
 # WORST PATHS
@@ -113,15 +124,23 @@ set paths [find_timing_paths -path_delay $delay -endpoint_path_count 1 -group_pa
 set paths [lrange $paths 0 [expr {$path_count - 1}]]
 if {[llength $paths] < $path_count} { fail "[llength $paths] $check paths timed at [string toupper $corner], $path_count expected" }
 
+# Every property of the paths is read before any pin's arrival is asked for, since
+# such a query can update the timing and leave the found paths behind.
+set found {}
+foreach path $paths {
+  set points [lmap point [get_property $path points] { list [get_property $point pin] [get_property $point arrival] }]
+  lappend found [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]] [get_property [get_property $path startpoint_clock] period] $points]
+}
+
 set rows {}
 set endpoints {}
-foreach path $paths {
-  set end [get_full_name [get_property $path endpoint]]
+foreach entry $found {
+  lassign $entry slack start end period points
   if {[dict exists $endpoints $end]} { fail "endpoint $end is reported twice" }
   dict set endpoints $end 1
-  lassign [path_figures $path $delay] path_delay wire_delay depth
-  lappend rows [list [get_property $path slack] $depth $path_delay $wire_delay \
-    [expr {100.0 * $wire_delay / $path_delay}] [get_full_name [get_property $path startpoint]] $end]
+  lassign [path_figures $start $points $period $delay] path_delay wire_delay depth
+  lappend rows [list $slack $depth $path_delay $wire_delay [expr {100.0 * $wire_delay / $path_delay}] $start $end]
 }
 
 # REPORT
