@@ -9,6 +9,7 @@ include back.mk
 include views.mk
 include eco.mk
 include ghz.mk
+include ghz_eco.mk
 include compact.mk
 include tools/xcheck.mk
 include tools/scan.mk
@@ -95,7 +96,7 @@ early: $(FLOW_DIR)/place.def
 # runs the lists side by side once the 1.1 sources and the libraries have been made.
 # The 1 GHz grade's layout steps are a list of their own.
 CHECK_SIM_STEPS = model-test gen-test ucode-check unit-test bench-check eco-model-test eco-unit-test eco-bench-check \
-                  compact-bench-check ghz-bench-check xcheck
+                  compact-bench-check ghz-bench-check mask-model-test mask-unit-test mask-bench-check xcheck
 CHECK_FLOW_STEPS = place equiv early check-floorplan scan-shift compact-place compact-equiv compact-early \
                    compact-check-floorplan
 CHECK_GRADE_STEPS = ghz-place ghz-equiv ghz-early ghz-check-floorplan ghz-check-spares
@@ -118,8 +119,8 @@ check-grade-steps:
 # WHOLE SIGN-OFF
 # From a clean checkout: the flow to GDS, the sign-off command, then the project's own
 # checks of what the command does not measure, for release 1.0, the ECO (1.1), the
-# compact derivative (2.1) and the 1 GHz grade (3.1, with spare cells). Each level's
-# final DEF is first compared with its digest.
+# compact derivative (2.1), the 1 GHz grade (3.1, with spare cells) and its metal-only
+# change (3.2). Each level's final DEF is first compared with its digest.
 signoff: gds
 	$(MAKE) def-digest-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS) --out build/signoff/p3p_ransac
@@ -136,3 +137,6 @@ signoff: gds
 	$(MAKE) compact-signoff
 	$(MAKE) def-digest-check DIGEST_LEVEL=3.1
 	$(MAKE) ghz-signoff
+	$(MAKE) def-digest-check DIGEST_LEVEL=3.2
+	$(MAKE) mask-signoff
+	$(MAKE) mask-register-mutants

@@ -1,0 +1,3 @@
+# function	register	stored
+mask	u_cfg_regs.irq_mask	true
+irq_port	u_pose_emit.irq_port	true
