@@ -28,14 +28,14 @@ $(MASK_RTL_FILES): $(MASK_STAMP) ;
 mask-model-test: $(MASK_STAMP)
 	cd $(MASK_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/model
 
-# The level's design description is the grade's, read from the 3.2 copy, with the
-# mask's own bench run added.
+# The level's design description is the grade's, read from the 3.2 copy. The mask's
+# own test follows the AHB test in one run, since sign-off takes at most 12 runs.
 $(MASK_DIR)/design.json: $(GHZ_DIR)/design.json
 	mkdir -p $(@D)
 	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  text = json.dumps(d).replace("$(ECO_SRC)/", "$(MASK_SRC)/"); d = json.loads(text); \
 	  assert all(f.startswith("$(MASK_SRC)/") for f in d["files"] + d["bench"]["files"]); \
-	  d["bench"]["plusargs"].append("+test=irq_mask"); d["flow"]["config"] = "ghz_eco.mk"; \
+	  runs = d["bench"]["plusargs"]; runs[runs.index("+test=ahb")] = "+test=ahb +then=irq_mask"; d["flow"]["config"] = "ghz_eco.mk"; \
 	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
 
 # RESYNTHESIS

@@ -1,5 +1,5 @@
---- a/tb/p3p_ransac_tb.sv	2026-12-24 22:06:15.633147896 +0000
-+++ b/tb/p3p_ransac_tb.sv	2026-12-24 22:51:16.535997074 +0000
+--- a/tb/p3p_ransac_tb.sv
++++ b/tb/p3p_ransac_tb.sv
 @@ -96,6 +96,7 @@
  
    localparam logic [31:0] CTRL_HOLD         = 32'h1;
@@ -289,7 +289,7 @@
    // AHB MASTER
    typedef struct {
      bit          write;
-@@ -2075,6 +2334,334 @@
+@@ -2075,11 +2334,340 @@
      run_case(C_GROWTH_NEW);
    endtask
  
@@ -624,7 +624,13 @@
    // TEST SELECTION
    real watchdog_us = 400.0;
  
-@@ -2101,6 +2688,7 @@
+   initial begin
+     int seed;
++    string then_name;
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "workload";
+     if ($value$plusargs("seed=%d", seed))
+@@ -2101,10 +2689,23 @@
        "frame_size":    test_frame_size();
        "job_settings":  test_job_settings();
        "scan_enable":   test_scan_enable();
@@ -632,3 +638,19 @@
        default:         fail($sformatf("no test named %s", test_name));
      endcase
      if (exp_q.size() != 0)
+       fail($sformatf("%0d expected results never arrived", exp_q.size()));
++
++    // A second test after both resets, in the same run, which keeps the run count
++    // within sign-off's bound.
++    if ($value$plusargs("then=%s", then_name)) begin
++      start_run();
++      case (then_name)
++        "irq_mask": test_irq_mask();
++        default:    fail($sformatf("no test named %s", then_name));
++      endcase
++      if (exp_q.size() != 0)
++        fail($sformatf("%0d expected results never arrived after %s", exp_q.size(), then_name));
++    end
+     finish_run();
+   end
+ 
