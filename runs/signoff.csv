@@ -33,6 +33,23 @@ p3p_ransac_1ghz,setup_slack_ns,0.066786
 p3p_ransac_1ghz,synth_cells,43192
 p3p_ransac_1ghz,timed_endpoints,29303
 p3p_ransac_1ghz,wire_length_um,468554
+p3p_ransac_1ghz_eco,bench_cycles,217796
+p3p_ransac_1ghz_eco,bench_job_cycles,29838
+p3p_ransac_1ghz_eco,bench_pose_overhead_cycles,94
+p3p_ransac_1ghz_eco,bench_score_cycles_per_point,5
+p3p_ransac_1ghz_eco,cell_area_um2,6943.03
+p3p_ransac_1ghz_eco,core_area_um2,27627.1
+p3p_ransac_1ghz_eco,die_area_um2,28355.9
+p3p_ransac_1ghz_eco,excepted_endpoints,340
+p3p_ransac_1ghz_eco,exceptions,14
+p3p_ransac_1ghz_eco,hold_slack_ns,0.008773
+p3p_ransac_1ghz_eco,max_delays_ns,1
+p3p_ransac_1ghz_eco,period_ns,1
+p3p_ransac_1ghz_eco,power_mw,66.1913
+p3p_ransac_1ghz_eco,setup_slack_ns,0.066787
+p3p_ransac_1ghz_eco,synth_cells,43126
+p3p_ransac_1ghz_eco,timed_endpoints,29307
+p3p_ransac_1ghz_eco,wire_length_um,468820
 p3p_ransac_compact,bench_cycles,217273
 p3p_ransac_compact,bench_job_cycles,29838
 p3p_ransac_compact,bench_pose_overhead_cycles,94

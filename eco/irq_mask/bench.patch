@@ -289,7 +289,7 @@
    // AHB MASTER
    typedef struct {
      bit          write;
-@@ -2075,11 +2334,340 @@
+@@ -2075,11 +2334,342 @@
      run_case(C_GROWTH_NEW);
    endtask
  
@@ -544,6 +544,8 @@
 +    traffic_on = 1'b0;
 +    while (traffic_running)
 +      @(negedge hclk);
++    // the rest of the cut frame comes after the reset and must be dropped
++    wait_stream_left(0, 20000, "tail of the frame cut with the mask set");
 +    restart_core("rst_n with the mask set");
 +    read_expect(REG_CTRL, 32'h0, "CTRL after rst_n");
 +    read_expect(REG_IRQ, 32'h0, "IRQ after rst_n");
@@ -630,7 +632,7 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      if ($value$plusargs("seed=%d", seed))
-@@ -2101,10 +2689,23 @@
+@@ -2101,10 +2691,23 @@
        "frame_size":    test_frame_size();
        "job_settings":  test_job_settings();
        "scan_enable":   test_scan_enable();
