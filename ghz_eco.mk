@@ -148,6 +148,8 @@ mask-checks: $(MASK_DIR)/final.odb
 	$(MAKE) pin-table-check $(MASK_AS_FLOW)
 	$(MAKE) mask-equiv
 	$(MAKE) mask-gds-compare mask-cones mask-picture
+	$(PYTHON) scripts/eco_compare.py --new-layout $(GHZ_SIGNOFF_DIR) $(MASK_SIGNOFF_DIR) > $(MASK_CHECKS)/compare.rst; \
+	  status=$$?; cat $(MASK_CHECKS)/compare.rst; exit $$status
 
 # The worst-path report times the delivered netlist in OpenSTA, as sign-off does.
 mask-views: $(MASK_DIR)/final.odb
