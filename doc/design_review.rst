@@ -671,3 +671,73 @@ r27 holds the layout attempts and the sign-off of 3.1.
      - Two TIELOx1 a cluster, 14 and 13 inputs.
      - the spare check's tie fanout (59 nets of 14 loads, 59 of 13);
        sign-off's electrical check
+
+Metal-only change of release 3.2
+================================
+
+The plan of release 3.2 (CTRL.IRQ_MASK built from 3.1's spares in metal alone,
+signed off with 3.1's base layers frozen) was reviewed by reading, in one
+pass: completions and mask writes in ordinary operation, each reset alone and
+together, scan shift, the spare gate count, timing through spare gates at SS
+and FF, the frozen layer rules and the equivalence references. No serious
+fault was found. Run r29 holds the trace of 3.1 and run r30 the change and its
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 25 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - moderate
+     - With the port register fed by the mask's present value, a CTRL write
+       of 0x4 that applies at the edge of a completion sets both the mask
+       and ``irq``, so ``irq`` is high for one cycle while CTRL reads the
+       mask as 1.
+     - The port register takes the mask's next value (the mask flop's D
+       net), so after every edge ``irq`` equals IRQ bit 0 AND NOT IRQ_MASK.
+     - the bench's ``irq_mask`` run (mask write at a completion, swept over
+       the edges around it, and a per-edge check of ``irq``); the model's
+       E1 test; the pose emitter's unit bench
+   * - E2
+     - moderate
+     - Every used spare pin needs a new V1 cut, and a tie branch or a net
+       to be cut may carry M1 in 3.1, which the M1 freeze forbids.
+     - Shared masks are the base layers and M1, and V1 is the first changed
+       mask. The 3.1 routes are queried for M1 on every net to cut or join
+       and on the candidate clusters' tie nets, and a cluster with M1 is
+       passed over.
+     - r29: no net of 3.1 carries an M1 wire; r30: ``[frozen]`` with M1,
+       V7, M8, V8 and M9 kept (the new VIA12s lie inside the cell pins and
+       are listed under ``except``) and the GDS comparison by layer
+   * - E3
+     - moderate
+     - A second synthesis as the only reference can resolve don't-cares and
+       polarity differently from 3.0's, and proves nothing against the 3.2
+       RTL that the bench checks.
+     - The routed change is proved against the 3.2 RTL (sign-off's ``rtl``
+       and the project's own proof with a register map of the used spares)
+       as well as against the resynthesized netlist (``equiv``).
+     - r30: sign-off's ``equiv`` and ``rtl`` of ``p3p_ransac_1ghz_eco``;
+       ``make mask-equiv``
+   * - E4
+     - minor
+     - "The 3.1 bench runs unchanged" does not follow from writes with bit 2
+       at 0: a test that writes 1s to CTRL's reserved bits would read 0x7
+       and lose later interrupts.
+     - The bench's CTRL writes, directed and random, are listed before the
+       claim, and the 3.2 bench models IRQ_MASK.
+     - r30: the list of the bench's CTRL writes; the 3.2 bench run
+   * - E5
+     - minor
+     - "Every untouched path keeps its parasitics" is false: a new wire beside
+       an untouched net adds coupling, and ``clk`` hold is +8.8 ps.
+     - Untouched nets keep their wiring, not their parasitics. The whole
+       block is extracted and timed again, and every untouched end that
+       moves by more than 5 ps is traced.
+     - r30: sign-off in every mode and corner; the table of ends that moved
+       against 3.1 (``make mask-moves``)

@@ -607,3 +607,63 @@ Known limits
   compared.
 - Only shift is constrained for test. Capture with ``test_mode`` high has no
   constraints of its own, and no test patterns have been generated.
+
+Release 3.2, interrupt mask
+===========================
+
+Release 3.2 adds the interrupt mask, CTRL bit 2 (IRQ_MASK), to the 1 GHz
+grade as a metal-only revision of 3.1. It shares 3.1's base layers and M1, so
+an SoC that holds 3.1 takes 3.2 by the masks listed below alone. The level,
+limits, clocks, modes, port budgets, outline, pins and abstract are 3.1's:
+``make mask-views`` holds the abstract to the committed 1.1 table.
+
+The new bit
+-----------
+
+While IRQ_MASK is 1 the ``irq`` port is low. IRQ bit 0 still sets on a
+completion, reads and clears as before, and the match stream's wait on
+CTRL.HOLD still uses IRQ bit 0, so a masked completion still holds the next
+frame back when HOLD is set. The mask is cleared by the core reset and kept
+through a fabric reset alone. After every ``clk`` edge ``irq`` equals IRQ bit
+0 AND NOT IRQ_MASK, so a write that sets the mask at the edge of a completion
+never lets ``irq`` pulse (interface specification, section Requests that
+meet).
+
+Bit 2 of CTRL was reserved before 3.2: it read as 0 and ignored writes.
+Software that writes 1s to CTRL's reserved bits, for example by writing back
+``0xFFFFFFFF`` or by setting bits with an OR of a wider mask, masks the
+interrupt on 3.2. It should write CTRL with bits 31 to 3 at 0 and bit 2 as it
+means it. A driver that reads CTRL and writes it back keeps the mask as it
+was.
+
+Masks of the revision
+---------------------
+
+The layer-by-layer comparison of the 3.1 and 3.2 GDS (``make
+mask-gds-compare``, merged geometry, run r30) lists the masks that change:
+
+========================  ===========================================
+Layers                    Change
+========================  ===========================================
+base layers, V0, M1       none (the new VIA12s' M1 lies inside pins)
+V1                        new and removed cuts at the used pins
+M2 to M7, V2 to V6        the 24 nets of the change
+V7, M8, V8, M9            none
+pins and labels           none
+========================  ===========================================
+
+So a 3.2 revision needs new V1 to M7 masks, 12 masks in all, and keeps the
+base layers, M1 and the supply layers.
+
+What the change used
+--------------------
+
+The change used 12 of the 885 spare cells, in two clusters: 8 in cluster 10
+beside the register block (the NOR2, AO22, NAND2, OAI22 and BUF, both
+inverters and one flop) and 4 in cluster 54 beside the ``irq`` pin (one NOR2,
+both inverters and one flop). The other 57 clusters are whole, and clusters
+10 and 54 keep a flop, the second NAND2 and NOR2, the XOR2 and AOI22 (cluster
+10), and the NAND2s, the second NOR2, the XOR2, AOI22, OAI22, AO22 and BUF
+(cluster 54). The spare map of 3.2 (``build/ghz_eco/views/p3p_ransac_spares.tsv``)
+marks each used spare with its function. The used flops stay on their chains,
+so the scan definition is 3.1's.

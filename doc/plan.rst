@@ -898,6 +898,153 @@ Targets of 3.1
 - Every bench figure equal to 3.0's, since the RTL and the design description
   are 3.0's.
 
+Metal-only change: release 3.2
+==============================
+
+Release 3.2 adds the interrupt mask, CTRL bit 2 (IRQ_MASK), to the 1 GHz grade
+in metal alone. It is drawn on 3.1's routed and filled database from 3.1's
+spare cells, and shares 3.1's base layers and M1, so its first changed mask is
+V1. The level is ``p3p_ransac_1ghz_eco`` under the grade's locked limits, with
+a ``[frozen]`` table against 3.1's final DEF and its own goals. 3.1 stays the
+base-layer release and builds byte for byte as released.
+
+Function
+--------
+
+The interface specification gives the bit. After every ``clk`` edge ``irq``
+equals IRQ bit 0 AND NOT IRQ_MASK, both as they stand after that edge, so the
+port register is loaded from the next values of both. A mask taken from its
+present value would let a completion at the edge of a mask-setting write
+raise ``irq`` for one cycle while CTRL reads the mask as 1. IRQ bit 0, its read
+and clear, and the ingest's HOLD wait are 3.1's. CTRL writes with bit 2 at 0
+behave as in 3.1, so the workload's cycle figures stay 3.1's.
+
+The 3.2 RTL, model, bench and unit-bench changes are patches in
+``eco/irq_mask``, applied after the 1.1 patches to a copy. In the RTL the mask
+register ``irq_mask`` sits in ``cfg_regs`` beside ``hold``, whose next value
+leaves the block as ``irq_mask_next``, and the port register ``irq_port`` sits
+in ``pose_emit`` beside the pending flag ``irq``.
+
+Logic from the spares
+---------------------
+
+The 3.1 netlist already holds every term the mask needs, so the change joins
+existing nets to spare gates and builds no decode of its own:
+
+- ``hold``'s next value is ``AO32(sel, wdata[0], not reset, hold, not sel)``
+  where ``sel`` is a CTRL write or the core reset. Its two select nets serve the
+  mask's mux as they are.
+- CTRL's address decode is the AND of two existing terms (address bits 0 to
+  3 and 8 to 11 zero, bits 4 to 7 zero), and ``acc_rdata[2]`` is loaded
+  through an OA33 whose second leg is the inverted read value of bit 2.
+- The pending flag's D net is its next value, reset included, since the scan
+  flop has no enable or reset pin. It runs from a buffer at (189.4, 91.5) um
+  to the flag at (189.1, 9.5) um, beside the ``irq`` pin.
+- ``irq`` is driven by the port buffer ``output3864``, which takes the flag's
+  true value from an inverter on its ``QN``. The inverter also feeds the IRQ
+  read and the ingest.
+
+The change table (``eco/irq_mask/change.tsv``) names each spare by its function
+and the instance it goes near. Both spare flops store their value true, so
+their ``QN`` is the inverse:
+
+==============  ======  ==========================================  ===========================
+Function        Spare   Inputs                                      Output
+==============  ======  ==========================================  ===========================
+mask data       NOR2    ``wdata[2]`` inverted, core reset           ``wdata[2]`` and not reset
+mask            flop    mask next                                   mask inverted (``QN``)
+mask value      INV     mask inverted                               mask
+mask next       AO22    ``sel``, mask data, ``sel`` inverted, mask  mask next
+CTRL decode     NAND2   the two address terms                       not CTRL
+read keep       OAI22   read leg of bit 2 (twice), not CTRL,        inverted leg
+                        mask inverted
+read leg        INV     inverted leg                                new leg, into the OA33
+mask east       BUF     mask next                                   mask next at the east edge
+flag next       INV     the flag's D net                            flag next inverted
+port next       NOR2    flag next inverted, mask east               flag next AND NOT mask next
+port register   flop    port next                                   ``irq`` inverted (``QN``)
+port out        INV     ``irq`` inverted                            ``irq``, into the port buffer
+==============  ======  ==========================================  ===========================
+
+The first eight come from the cluster next to ``hold`` (10, 3.3 um), the last
+four from the one next to the flag (54, 3.0 um). That is 10 gates and 2 flops,
+two more gates than the estimate of six, because the read leg needs its own
+decode and the spare flops have no true output. The mask's next value crosses
+from the register block to the east edge once, through the cluster's buffer
+(about 190 um). That connection has over 300 ps of slack, so no second buffer
+goes in. Hold on the new paths needs no buffer: the ends that the change
+touches keep at least +21.4 ps at FF (run r30).
+
+Trace of 3.1
+------------
+
+``make mask-trace`` times the ends that the change touches on 3.1's routed
+database with sign-off's extraction, one corner a run, lists the clusters
+nearest each anchor and counts M1 wiring on every net to be cut or joined:
+
+==============================================  ==========  ==========
+End (3.1)                                       SS setup    FF hold
+==============================================  ==========  ==========
+``u_pose_emit.irq`` D, from ``pose_tready``     +153.9 ps   +85.7 ps
+``irq`` output                                  +362.4 ps   +23.8 ps
+``u_cfg_regs.acc_rdata[2]`` D                   +416.7 ps   +32.2 ps
+``u_cfg_regs.hold`` D (CTRL write)              +426.1 ps   +35.9 ps
+==============================================  ==========  ==========
+
+The port register's D path gains one inverter, one NOR2 and a short
+connection (about 40 ps at SS), so it keeps about 110 ps (run r30 measured
++118.8 ps). No net of 3.1 carries an M1 wire: every signal reaches its pins
+by a VIA12 from M2, so no spare is passed over for M1.
+
+Drawing the change
+------------------
+
+The change stage (``flow/ghz_eco/change.tcl``) reads the table, takes each
+spare from the spare map by query, checks the tie nets of every candidate
+cluster for M1 wiring, cuts the used inputs from their ties, joins them, moves
+the two loads (``acc_rdata[2]``'s OA33 pin and the port buffer's input) and
+routes globally only the nets whose pins changed: 14 nets of 3.1 and 10 new
+ones. The route stage draws those 24 nets. The router would otherwise move a
+3.1 wire to make way for a new one (it moved one net beside cluster 10 in the
+first run), so every other net's wiring is marked fixed while it routes.
+Cells, places, fill, the clock tree and the scan chains are not touched, so
+the scan definition is 3.1's.
+
+A new VIA12 draws an 18 by 22 nm M1 enclosure, which sign-off's frozen check
+counts as an M1 change. The enclosure lies inside the cell's M1 pin, and the
+layer-by-layer GDS comparison (``make mask-gds-compare``) shows the M1 mask
+unchanged as merged geometry. The configuration lists the 24 nets of the
+change under ``except`` with that reason.
+
+Equivalence
+-----------
+
+- Sign-off's ``equiv`` compares the routed netlist with the 3.2 RTL
+  synthesized again with the grade's script (``make mask-synth``), and its
+  ``rtl`` check with the 3.2 RTL itself.
+- ``make mask-equiv`` proves the routed netlist equal to the 3.2 RTL with the
+  project's own checker. A register map (``eco/irq_mask/registers.tsv``)
+  renames the two used spares to the registers they stand for in a copy of
+  the netlist. Both store their value true, so the map inverts nothing.
+
+Targets of 3.2
+--------------
+
+- ``clk`` setup at SS at least 0 ps and hold at FF at least 0 ps in every
+  mode, ``hclk`` and every port budget as locked, the pose stream and
+  ``irq`` included.
+- Cells added, removed, moved and resized 0; nets rerouted at most 24; the
+  base layers, clock tree, ports, pins, pin order, outline, M1, V7, M8, V8 and
+  M9 as in 3.1.
+- Every register-file path met with no exception; power at the workload at
+  most 68 mW; static drop at most 3% per rail; SLVT at most 35%; workload
+  cycle figures equal to 3.1's.
+- Every untouched end whose slack moves by more than 5 ps against 3.1 traced
+  to the new wire beside it; the Liberty against 3.1's with every move over
+  5 ps explained; the abstract equal to the 1.1 table.
+- Scan shift through every chain with 3.1's lengths and order; no control
+  output unknown after reset in the four-state simulation, ``irq`` included.
+
 Targets
 =======
 

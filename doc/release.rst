@@ -2,6 +2,35 @@
 p3p_ransac releases
 ==========================
 
+Release 3.2
+===========
+
+Release 3.2 adds the interrupt mask, CTRL bit 2 (IRQ_MASK), to the 1 GHz grade
+as a metal-only revision of 3.1 (level ``p3p_ransac_1ghz_eco``). While the
+mask is 1 the ``irq`` port is low, and after every ``clk`` edge ``irq`` equals
+IRQ bit 0 AND NOT IRQ_MASK. IRQ bit 0, its read and clear and the match
+stream's HOLD wait are 3.1's. The change is built from 12 of 3.1's spares (10
+gates and 2 flops in clusters 10 and 54) on 3.1's routed and filled database.
+Cells, places, fill, the clock tree, the scan chains, the ports, pins and
+outline, M1 and the supply layers are 3.1's, and only the 24 nets whose pins
+the change touches are drawn again, so the first changed mask is V1 (12 masks,
+V1 to M7). The 3.2 RTL, model and benches are patches in ``eco/irq_mask``.
+
+Against 3.1 (run r30 against r27): setup +66.8 ps at SS (+66.8), hold +8.8 ps
+at FF (+8.8), register skew 17.1 ps (17.1), power 66.19 mW (66.19), static
+drop 1.29% (1.29%), no SLVT cell, 48,418 placed cells (48,418), wire
+468,820 um (468,554). Every bench figure equals 3.1's.
+
+For the integrator
+------------------
+
+- The footprint, abstract and pins are 3.1's. The timing models move only at
+  ``pose_tready`` (up to 35 ps more setup asked at SS, from the port
+  register's two added gates) and ``irq`` (up to 9 ps later at SS); the
+  integration notes list them.
+- Software that writes 1s to CTRL's reserved bits masks the interrupt.
+- The spare map of 3.2 marks the 12 used spares.
+
 Release 3.1
 ===========
 
