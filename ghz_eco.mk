@@ -162,7 +162,7 @@ mask-views: $(MASK_DIR)/final.odb
 	  WORST_PATHS_REPORT=$(MASK_CHECKS)/worst_paths.txt $(MASK_AS_FLOW)
 	$(PYTHON) scripts/compare_boundary.py $(GHZ_DIR)/views_check $(MASK_DIR)/views_check --ports 5 \
 	  > $(MASK_CHECKS)/boundary_compare_3_1.txt; status=$$?; cat $(MASK_CHECKS)/boundary_compare_3_1.txt; exit $$status
-	$(MAKE) mask-moves $(MASK_AS_FLOW)
+	$(MAKE) mask-moves $(MASK_AS_FLOW) VIEWS_SIGNOFF=$(MASK_SIGNOFF_DIR)
 
 # ENDS THAT MOVED AGAINST 3.1
 # Every end of the functional mode whose slack moves by more than 5 ps against 3.1, at
