@@ -144,6 +144,8 @@ pose stream and ``irq``, setup / hold  +118.8 / +39.5 ps   +150.4 / +37.4 ps
 AHB, setup / hold                      +909.0 / +17.9 ps   +909.0 / +17.9 ps
 ``clk`` register skew at SS            17.1 ps             17.1 ps
 ``clk`` insertion, mean at SS          249.4 ps            249.4 ps
+smallest SRAM lead over floor, routed  +4.2 ps             +4.2 ps
+hold buffers                           1,019               1,019
 placed cells                           48,418              48,418
 cells added, removed, moved, resized   0, 0, 0, 0          -
 nets rerouted                          24                  -
@@ -157,7 +159,10 @@ timed ends                             29,307              29,303
 bench cycles, score cycles per point   217,796, 5.0        217,796, 5.0
 =====================================  ==================  ==================
 
-The pose stream's setup fell by 31.6 ps: its worst end is now the port
+The SRAM leads were timed by hand on the routed 3.2 database with
+``scripts/sram_hold.tcl`` and sign-off's FF extraction, and equal 3.1's at every
+macro (bank 0's bearing bank +46.2 ps against a 42.0 ps floor); the tree-stage
+figures are 3.1's, since 3.2 has no tree stage. The pose stream's setup fell by 31.6 ps: its worst end is now the port
 register's D from ``pose_tready``, which gained an inverter and a NOR2 beside
 the pending flag's D (the plan's estimate was about 110 ps left). The
 ``irq`` output's hold rose by 2.1 ps. Every other figure is 3.1's.

@@ -19,7 +19,7 @@ and the spares and nets of the 3.2 change in [doc/spares_3_2.png](doc/spares_3_2
 
 ## Status
 
-Seven releases stand. **3.2** (commit `6020a85`) adds the interrupt mask, CTRL bit 2,
+Seven releases stand. **3.2** (commit `7398977`) adds the interrupt mask, CTRL bit 2,
 to the 1 GHz grade as a metal-only revision of 3.1, built from 12 of its spares with 3.1's
 base layers, M1 and supply layers frozen. **3.1** (commit `4c91fe6`) is the production base of the 1 GHz grade:
 3.0's netlist, function, bench, outline and pins with 59 clusters of spare cells in the base
@@ -32,7 +32,7 @@ release note ([doc/release.rst](doc/release.rst)) keeps the history.
 
 Run r30, on the session's build of 3.2, wrote the record of `p3p_ransac_1ghz_eco`; its trace of
 3.1 is run r29 ([runs/r30_irq_mask_3_2.rst](runs/r30_irq_mask_3_2.rst),
-[runs/r29_mask_trace.rst](runs/r29_mask_trace.rst)). Its gate simulation failed on a bench flaw, fixed in the bench and passing alone, and every other group passed, so 3.2 is not yet signed off: the release run r31 from a fresh clone of `6020a85` (`make signoff` with the release bars on 2.1, 3.1 and 3.2) has not finished at this commit. Release 3.1's run
+[runs/r29_mask_trace.rst](runs/r29_mask_trace.rst)). Its gate simulation failed on a bench flaw, fixed in the bench and passing alone, and every other group passed, so 3.2 is not yet signed off: the release run r31 from a fresh clone of `7398977` (`make signoff` with the release bars on 2.1, 3.1 and 3.2) has not finished at this commit. Release 3.1's run
 r28, from a fresh clone of `4c91fe6`, gave **SIGNOFF PASS** on 1.0, 1.1, the register-block
 configuration of 1.1, 2.1 and 3.1 ([runs/r28_release.rst](runs/r28_release.rst)).
 The cycle trace of the workload at 1.176 and 1.000 ns is
