@@ -644,6 +644,59 @@ expect_command_failure spare_no_settings "does not set spare_prefix, spare_contr
   spare_check "$spares/place.def" "$spares/p3p_ransac.scandef" "$spares/floorplan.def" \
   --grade-settings "$spares/no_spare_settings.tcl"
 
+# USED SPARES OF A METAL-ONLY CHANGE
+# The generated layout with spare_00_nand0 taken off its tie onto a functional net.
+# Marking passes when the change's list names it, and fails when the list and the
+# layout disagree or a gate is half taken.
+used="$build/used_spares"
+mkdir -p "$used"
+printf 'cluster\tunit\n00\tu_cfg_regs\n01\tu_ahb_slave\n' > "$used/map.tsv"
+sed '/- spare_00_low0 /s/ ( spare_00_nand0 A ) ( spare_00_nand0 B )//; /- ahb_hwdata\[1\] (/s/ + USE SIGNAL ;/ ( spare_00_nand0 A ) ( spare_00_nand0 B ) + USE SIGNAL ;/' \
+  "$spares/place.def" > "$used/one.def"
+sed '/- spare_00_low0 /s/ ( spare_00_nor0 A ) ( spare_00_nor0 B )//; /- ahb_hwdata\[1\] (/s/ + USE SIGNAL ;/ ( spare_00_nor0 A ) ( spare_00_nor0 B ) + USE SIGNAL ;/' \
+  "$used/one.def" > "$used/two.def"
+sed '/- spare_00_low0 /s/ ( spare_00_nand0 A )//; /- ahb_hwdata\[1\] (/s/ + USE SIGNAL ;/ ( spare_00_nand0 A ) + USE SIGNAL ;/' \
+  "$spares/place.def" > "$used/half.def"
+printf 'fix spare_00_nand0\n' > "$used/nand.txt"
+printf 'fix spare_00_nor0\n' > "$used/nor.txt"
+mark_used() {
+  python3 scripts/mark_used_spares.py "$used/map.tsv" --def "$1" --used "$2" --output "$used/marked.tsv"
+}
+if ! mark_used "$used/one.def" "$used/nand.txt" > "$build/used_spares_clean.log" 2>&1; then
+  echo "CHECK TEST FAIL a correctly listed used spare fails the marking, see $build/used_spares_clean.log"
+  failures+=("used_spares_clean")
+fi
+expect_command_failure used_spare_on_tie "used by the change but still on their ties in the DEF: \['spare_00_nor0'\]" \
+  mark_used "$used/one.def" "$used/nor.txt"
+expect_command_failure used_spare_unlisted "off their ties in the DEF but not used by the change: \['spare_00_nor0'\]" \
+  mark_used "$used/two.def" "$used/nand.txt"
+expect_command_failure used_spare_half "spare_00_nand0 has \['A'\] off its ties and the rest on them" \
+  mark_used "$used/half.def" "$used/nand.txt"
+
+# REGISTER MAP OF A METAL-ONLY CHANGE
+# A small ladder and netlist: the map points the mask at its spare and the flag at its
+# name with another suffix. A map without the spare, a register the ladder lacks and a
+# name that two instances carry must fail.
+cases=tests/cases/register_map
+register_map() {
+  python3 scripts/apply_register_map.py "${1:-$cases/ladder.txt}" --netlist "${2:-$cases/netlist.v}" \
+    --registers "${3:-$cases/registers.tsv}" --used "${4:-$cases/used.txt}" --output "$build/register_map.txt"
+}
+if ! register_map > "$build/register_map_clean.log" 2>&1 || ! grep -q "spare_03_flop0" "$build/register_map.txt"; then
+  echo "CHECK TEST FAIL the register map of the small case fails, see $build/register_map_clean.log"
+  failures+=("register_map_clean")
+fi
+printf 'port spare_03_flop0\n' > "$build/register_map_used.txt"
+expect_command_failure register_map_no_spare "mask: the change used no spare for it" \
+  register_map "" "" "" "$build/register_map_used.txt"
+grep -v '^u_regs.mask' "$cases/ladder.txt" > "$build/register_map_ladder.txt"
+expect_command_failure register_map_not_in_ladder "registers of the map not in the ladder: \['u_regs.mask'\]" \
+  register_map "$build/register_map_ladder.txt"
+sed 's/^endmodule/  SDFHx1_ASAP7_75t_L \\u_regs.flag$_SDFF_PP0_  (.CLK(clk), .D(d), .QN());\nendmodule/' "$cases/netlist.v" \
+  > "$build/register_map_two.v"
+expect_command_failure register_map_two_names "u_regs.flag: .* 2 instances carry its name" \
+  register_map "" "$build/register_map_two.v"
+
 if [ ${#failures[@]} -gt 0 ]; then
   echo "check tests failed: ${failures[*]}"
   exit 1
