@@ -921,9 +921,9 @@ behave as in 3.1, so the workload's cycle figures stay 3.1's.
 
 The 3.2 RTL, model, bench and unit-bench changes are patches in
 ``eco/irq_mask``, applied after the 1.1 patches to a copy. In the RTL the mask
-register ``irq_mask`` sits in ``cfg_regs`` beside ``hold``, whose next value
-leaves the block as ``irq_mask_next``, and the port register ``irq_port`` sits
-in ``pose_emit`` beside the pending flag ``irq``.
+register ``irq_mask`` sits in ``cfg_regs`` beside ``hold``, and its next value
+leaves the block as ``irq_mask_next``. The port register ``irq_port`` sits in
+``pose_emit`` beside the pending flag ``irq``.
 
 Logic from the spares
 ---------------------
@@ -968,8 +968,9 @@ port out        INV     ``irq`` inverted                            ``irq``, int
 
 The first eight come from the cluster next to ``hold`` (10, 3.3 um), the last
 four from the one next to the flag (54, 3.0 um). That is 10 gates and 2 flops,
-two more gates than the estimate of six, because the read leg needs its own
-decode and the spare flops have no true output. The mask's next value crosses
+four gates more than the review's count of six, because the read leg needs
+its own decode, the spare flops have no true output and the mask's next
+value takes a buffer to the east edge. The mask's next value crosses
 from the register block to the east edge once, through the cluster's buffer
 (about 190 um). That connection has over 300 ps of slack, so no second buffer
 goes in. Hold on the new paths needs no buffer: the ends that the change
