@@ -129,7 +129,7 @@ MASK_AS_FLOW = FLOW_DIR=$(MASK_DIR) LIB_DIR=$(LIB_DIR) BACK_DIR=$(MASK_CHECKS) F
 mask-bench-check: $(MASK_STAMP) $(MASK_DIR)/design.json
 	signoff run $(MASK_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/mask_ci
 
-mask-signoff: $(MASK_DIR)/final.gds $(MASK_DIR)/design.json
+mask-signoff: $(MASK_DIR)/final.gds $(MASK_DIR)/design.json $(MASK_STAMP) $(MASK_NETLIST)
 	signoff run $(MASK_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D ghz=$(GHZ_DIR) -D mask=$(MASK_DIR) $(MASK_SIGNOFF_FLAGS) \
 	  --out $(MASK_SIGNOFF_DIR)
 	$(MAKE) -k mask-checks mask-views
