@@ -19,7 +19,7 @@ and the spares and nets of the 3.2 change in [doc/spares_3_2.png](doc/spares_3_2
 
 ## Status
 
-Seven releases stand. **3.2** (commit `7398977`) adds the interrupt mask, CTRL bit 2,
+Seven releases stand. **3.2** (commit `7398977`, with the make fix `4bc0065`) adds the interrupt mask, CTRL bit 2,
 to the 1 GHz grade as a metal-only revision of 3.1, built from 12 of its spares with 3.1's
 base layers, M1 and supply layers frozen. **3.1** (commit `4c91fe6`) is the production base of the 1 GHz grade:
 3.0's netlist, function, bench, outline and pins with 59 clusters of spare cells in the base
@@ -30,9 +30,16 @@ outline, pins and netlist of **2.0** (commit `43cc969`). **1.1** (commit `e3b479
 macro at the specification's outline, made as an ECO on **1.0** (commit `03a3c3d`). The
 release note ([doc/release.rst](doc/release.rst)) keeps the history.
 
-Run r30, on the session's build of 3.2, wrote the record of `p3p_ransac_1ghz_eco`; its trace of
-3.1 is run r29 ([runs/r30_irq_mask_3_2.rst](runs/r30_irq_mask_3_2.rst),
-[runs/r29_mask_trace.rst](runs/r29_mask_trace.rst)). Its gate simulation failed on a bench flaw, fixed in the bench and passing alone, and every other group passed, so 3.2 is not yet signed off: the release run r31 from a fresh clone of `7398977` (`make signoff` with the release bars on 2.1, 3.1 and 3.2) has not finished at this commit. Release 3.1's run
+The release run r31, `make signoff` from a fresh clone of `7398977` with the release bars
+on 2.1, 3.1 and 3.2, gave **SIGNOFF PASS** on 1.0, 1.1, the register-block configuration of
+1.1, 2.1 and 3.1 with every digest and record compared. Its 3.2 sign-off stopped on a make
+target that did not build the 3.2 sources in a clean tree; after the fix (`4bc0065`), pulled
+into the same clone, `p3p_ransac_1ghz_eco` gave **SIGNOFF PASS** with the release bars, its
+digest and record compared ([runs/r31_release.rst](runs/r31_release.rst)). So 3.2 is signed
+off in the release clone, though not in one piece with the other levels. Run r30 on the
+session's build wrote its record, and r29 is the trace of 3.1 before the change
+([runs/r30_irq_mask_3_2.rst](runs/r30_irq_mask_3_2.rst),
+[runs/r29_mask_trace.rst](runs/r29_mask_trace.rst)). Release 3.1's run
 r28, from a fresh clone of `4c91fe6`, gave **SIGNOFF PASS** on 1.0, 1.1, the register-block
 configuration of 1.1, 2.1 and 3.1 ([runs/r28_release.rst](runs/r28_release.rst)).
 The cycle trace of the workload at 1.176 and 1.000 ns is
@@ -41,6 +48,11 @@ The cycle trace of the workload at 1.176 and 1.000 ns is
 
 Open items, none of them judged by the sign-off verdict:
 
+- 3.2 was signed off in the release clone after a make fix was pulled, not in one run with
+  the other levels (run r31).
+- An IRQ write applied at the edge of a completion clears that completion at the next edge,
+  as in every release since 1.1; the interface specification says so.
+- 3.2's moved-ends check covers the functional mode; the shift mode was compared once by hand.
 - 3.2's frozen check counts each VIA12 that the change adds or removes at a cell pin as an M1
   change. The 24 nets of the change are listed under `except` with the reason, since the
   layer-by-layer GDS comparison shows the M1 mask unchanged; M1 stays frozen for every other
