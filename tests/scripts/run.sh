@@ -697,6 +697,132 @@ sed 's/^endmodule/  SDFHx1_ASAP7_75t_L \\u_regs.flag$_SDFF_PP0_  (.CLK(clk), .D(
 expect_command_failure register_map_two_names "u_regs.flag: .* 2 instances carry its name" \
   register_map "" "$build/register_map_two.v"
 
+# MASK LAYERS OF A METAL-ONLY CHANGE
+# A small generated pair whose change keeps to V1 and above passes, with the new cut's M1
+# enclosure drawn inside an existing pin. Each faulty copy of the changed side must fail.
+gds="$build/gds_compare"
+if ! python3 tests/cases/gds_compare/make_layouts.py "$gds"; then
+  echo "CHECK TEST FAIL the small layouts could not be generated"
+  failures+=("gds_compare_layouts")
+fi
+gds_compare() {
+  python3 scripts/compare_gds_layers.py "$1" "$2" --technology "$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt" \
+    --first-changed V1 --top p3p_ransac --threads 1 --output "$gds/$(basename "$1" .gds)_$(basename "$2" .gds).txt"
+}
+if ! gds_compare "$gds/before.gds" "$gds/after.gds" > "$build/gds_compare_clean.log" 2>&1 \
+    || ! grep -q "masks changed only at V1 and above: M2, V1$" "$build/gds_compare_clean.log"; then
+  echo "CHECK TEST FAIL the small change from V1 up fails the layer comparison, see $build/gds_compare_clean.log"
+  failures+=("gds_compare_clean")
+fi
+expect_command_failure gds_compare_m1 "FAIL 19/0 M1 changes as a mask: 1 polygons" \
+  gds_compare "$gds/before.gds" "$gds/after_m1_square.gds"
+expect_command_failure gds_compare_base "FAIL 7/0 GATE changes as a mask: 4 polygons" \
+  gds_compare "$gds/before.gds" "$gds/after_gate_in_cell.gds"
+expect_command_failure gds_compare_pin "FAIL 20/251 M2.PIN changes as a mask" \
+  gds_compare "$gds/before.gds" "$gds/after_pin_moved.gds"
+expect_command_failure gds_compare_label "FAIL 20/2 M2.LABEL: 2 labels differ" \
+  gds_compare "$gds/before.gds" "$gds/after_label_moved.gds"
+expect_command_failure gds_compare_die "FAIL die boundary differs" \
+  gds_compare "$gds/before.gds" "$gds/after_die.gds"
+expect_command_failure gds_compare_top "after_top_name.gds: top cell is p3p_ransac_3_2, not p3p_ransac" \
+  gds_compare "$gds/before.gds" "$gds/after_top_name.gds"
+expect_command_failure gds_compare_two_tops "after_stray_cell.gds: 2 top cells" \
+  gds_compare "$gds/before.gds" "$gds/after_stray_cell.gds"
+expect_command_failure gds_compare_unknown_layer "FAIL layer 63/0 is not in the technology's layer map" \
+  gds_compare "$gds/before.gds" "$gds/after_unknown_layer.gds"
+head -c 900 "$gds/before.gds" > "$gds/cut.gds"
+expect_command_failure gds_compare_cut "cut.gds: Unexpected end-of-file" gds_compare "$gds/cut.gds" "$gds/after.gds"
+expect_command_failure gds_compare_missing "missing.gds: Unable to open file" \
+  gds_compare "$gds/before.gds" "$gds/missing.gds"
+
+# ENDS THAT MOVED IN A METAL-ONLY CHANGE
+# A small generated pair of releases with their worst-path reports, so that no timer
+# runs. The read data bit moves on a rerouted net of its path, the pose bit by coupling
+# to the new port net, and the mask flop is new. Faulty copies of one input must fail.
+moves="$build/endpoint_moves"
+if ! python3 tests/cases/endpoint_moves/make_case.py "$moves"; then
+  echo "CHECK TEST FAIL the moved-ends case could not be generated"
+  failures+=("endpoint_moves_case")
+fi
+endpoint_moves() {
+  python3 scripts/endpoint_moves.py --label func_ss --require-traced --base-table "${3:-$moves/base.tsv}" \
+    --new-table "${1:-$moves/new.tsv}" --base-spef "$moves/base.spef" --new-spef "${2:-$moves/new.spef}" \
+    --touched "${4:-$moves/touched.txt}" --spares "$moves/spares.txt" \
+    --base-paths "$moves/base_paths.txt" --new-paths "$moves/new_paths.txt" --output "$moves/moves.txt"
+}
+if ! endpoint_moves > "$build/endpoint_moves_clean.log" 2>&1 || ! grep -q \
+    "5 listed beyond 5 ps or in one table only: 2 changed end, 1 changed path, 2 coupled, 0 not traced" \
+    "$build/endpoint_moves_clean.log"; then
+  echo "CHECK TEST FAIL the small moved-ends case is not traced in full, see $build/endpoint_moves_clean.log"
+  failures+=("endpoint_moves_clean")
+fi
+
+# The new port net drawn without its coupling leaves the pose bit's two moves untraced.
+sed 's/ 0\.0026$/ 0.0000/' "$moves/new.spef" > "$moves/uncoupled.spef"
+if cmp -s "$moves/new.spef" "$moves/uncoupled.spef"; then
+  echo "CHECK TEST FAIL coupling edit did not apply to $moves/new.spef"
+  failures+=("endpoint_moves_untraced")
+else
+  expect_command_failure endpoint_moves_untraced "FAIL 2 ends not traced" endpoint_moves "" "$moves/uncoupled.spef"
+fi
+
+expect_command_failure endpoint_moves_no_table "table .*missing.tsv is missing" endpoint_moves "$moves/missing.tsv"
+: > "$moves/empty.tsv"
+expect_command_failure endpoint_moves_empty_table "table .*empty.tsv is empty" endpoint_moves "" "" "$moves/empty.tsv"
+cut -f 1-4 "$moves/new.tsv" > "$moves/no_clock.tsv"
+expect_command_failure endpoint_moves_no_column "no_clock.tsv:1: cannot parse" endpoint_moves "$moves/no_clock.tsv"
+awk -F '\t' -v OFS='\t' 'NR == 4 { $2 = "n/a" } { print }' "$moves/new.tsv" > "$moves/unparsed.tsv"
+expect_command_failure endpoint_moves_unparsed "unparsed.tsv:4: slack 'n/a' is not a number" \
+  endpoint_moves "$moves/unparsed.tsv"
+
+# A table from another run than the path reports.
+awk -F '\t' -v OFS='\t' 'NR == 4 { $2 = "141.900" } { print }' "$moves/new.tsv" > "$moves/stale.tsv"
+expect_command_failure endpoint_moves_stale_paths \
+  "3.2 path to pose_tdata\[11\] \(setup\) has slack 141.300, not the table's 141.900" endpoint_moves "$moves/stale.tsv"
+
+sed '$d' "$moves/new.spef" > "$moves/cut.spef"
+expect_command_failure endpoint_moves_cut_spef "cut.spef is cut short: 6 nets but 5 ends" \
+  endpoint_moves "" "$moves/cut.spef"
+{ cat "$moves/touched.txt"; echo "_09999_"; } > "$moves/other_touched.txt"
+expect_command_failure endpoint_moves_touched_missing "touched nets not in .*new.spef: _09999_" \
+  endpoint_moves "" "" "" "$moves/other_touched.txt"
+
+# CONES AGAINST THE UNCHANGED NETLIST
+# The second netlist builds the first's gates again with the same function. The third
+# takes a NAND2 for the pending flag's NOR2 on the same inputs, so that only the
+# simulation tells the cones apart.
+cones=tests/cases/cone_diff
+mkdir -p "$build/cone_diff"
+gunzip -c "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz" \
+  > "$build/cone_diff/simple.lib"
+sequential_lib="$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib"
+: > "$build/cone_diff/none.txt"
+cone_diff() {
+  python3 scripts/netlist_cone_diff.py "$cones/first.v" "$@"
+}
+if ! cone_diff "$cones/same.v" --lib "$build/cone_diff/simple.lib" --lib "$sequential_lib" \
+    --expect "$build/cone_diff/none.txt" > "$build/cone_diff_clean.log" 2>&1; then
+  echo "CHECK TEST FAIL the rebuilt netlist differs from the first, see $build/cone_diff_clean.log"
+  failures+=("cone_diff_clean")
+fi
+expect_command_failure cone_diff_function "registers whose data cone differs in function: 1" \
+  cone_diff "$cones/changed.v" --lib "$build/cone_diff/simple.lib" --lib "$sequential_lib" \
+  --expect "$build/cone_diff/none.txt"
+expect_command_failure cone_diff_not_found "expected to differ, but matches: u_pose_emit.irq" \
+  cone_diff "$cones/same.v" --lib "$build/cone_diff/simple.lib" --lib "$sequential_lib" --expect "$cones/expected.txt"
+expect_command_failure cone_diff_no_library "cannot read .*missing.lib: No such file" \
+  cone_diff "$cones/same.v" --lib "$build/cone_diff/missing.lib" --lib "$sequential_lib"
+expect_command_failure cone_diff_short_library "first.v:11: unknown cell NOR2xp33_ASAP7_75t_L" \
+  cone_diff "$cones/same.v" --lib "$sequential_lib"
+sed '/ _33_ /s/;$//' "$cones/same.v" > "$build/cone_diff/unparsed.v"
+if cmp -s "$cones/same.v" "$build/cone_diff/unparsed.v"; then
+  echo "CHECK TEST FAIL semicolon edit did not apply to $cones/same.v"
+  failures+=("cone_diff_unparsed")
+else
+  expect_command_failure cone_diff_unparsed "unparsed.v:16: expected ;" \
+    cone_diff "$build/cone_diff/unparsed.v" --lib "$build/cone_diff/simple.lib" --lib "$sequential_lib"
+fi
+
 if [ ${#failures[@]} -gt 0 ]; then
   echo "check tests failed: ${failures[*]}"
   exit 1

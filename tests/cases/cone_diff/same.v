@@ -1,0 +1,20 @@
+module p3p_ransac (clk, done, clear, mask, irq, ready);
+  input clk;
+  input done;
+  input clear;
+  input mask;
+  output irq;
+  output ready;
+  wire _21_;
+  wire _22_;
+  wire _23_;
+  wire _24_;
+  wire _25_;
+  NAND2xp33_ASAP7_75t_L _31_ (.A(done), .B(done), .Y(_21_));
+  NAND2xp33_ASAP7_75t_L _32_ (.A(clear), .B(clear), .Y(_22_));
+  AND2x2_ASAP7_75t_L _33_ (.A(_22_), .B(_21_), .Y(_23_));
+  DFFHQNx1_ASAP7_75t_L \u_pose_emit.irq$_DFF_P_  (.CLK(clk), .D(_23_), .QN(irq));
+  NAND2xp33_ASAP7_75t_L _34_ (.A(mask), .B(clear), .Y(_24_));
+  DFFHQNx1_ASAP7_75t_L \u_cfg_regs.hold$_DFF_P_  (.CLK(clk), .D(_24_), .QN(_25_));
+  AND2x2_ASAP7_75t_L _35_ (.A(done), .B(_25_), .Y(ready));
+endmodule
