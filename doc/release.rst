@@ -21,13 +21,15 @@ at FF (+8.8), register skew 17.1 ps (17.1), power 66.19 mW (66.19), static
 drop 1.29% (1.29%), no SLVT cell, 48,418 placed cells (48,418), wire
 468,820 um (468,554). Every bench figure equals 3.1's.
 
-Release 3.2 is commit ``7398977``, with ``4bc0065``, which makes its sign-off
-target build the 3.2 sources and their resynthesis in a clean tree. Run r30 on
-the session's build wrote its record (``runs/r30_irq_mask_3_2.rst``). Its
-release run r31, from a fresh clone, gave SIGNOFF PASS on 1.0, 1.1, the
-register-block configuration of 1.1, 2.1 and 3.1, and, after that fix was
-pulled into the clone, on ``p3p_ransac_1ghz_eco`` with the release bars
-(``runs/r31_release.rst``).
+Release 3.2 is commit ``5ac60db``. Its design and flow files are those of
+``7398977`` with ``4bc0065``, which makes the sign-off target build the 3.2
+sources and their resynthesis in a clean tree. Run r30 on the session's build
+wrote its record (``runs/r30_irq_mask_3_2.rst``). The release run r32, from a
+fresh clone of ``5ac60db`` in one piece, gave SIGNOFF PASS on 1.0, 1.1, the
+register-block configuration of 1.1, 2.1, 3.1 and ``p3p_ransac_1ghz_eco``
+with the release bars, every digest and record compared
+(``runs/r32_release.rst``). The earlier run r31 reached the same verdicts
+only after that fix was pulled into its clone (``runs/r31_release.rst``).
 
 For the integrator
 ------------------

@@ -35,3 +35,4 @@ r29,d7079d5b (3.1 database; scripts in 74d66c7),trace of 3.1 before the metal-on
 r30a,uncommitted flow before 74d66c7 (session build),3.2 attempt A: change and detailed route; frozen check,66.8,0,765.7,8.8 (FF),detailed route clean,0,6943.0,48418,"12 spares used, 24 nets drawn, no M1 wire; the router moved net294 beside cluster 10 (25 nets rerouted); frozen layer/M1 failed on 24 VIA12 inside cell pins (M1 mask unchanged by the GDS comparison)"
 r30,4ac3217 with the bench fix of baec258 (session build; record in baec258),3.2 attempt B: signoff (whole; --record),66.8,0,765.7,8.8 (FF),detailed route clean,0,6943.0,48418,"other wires fixed while routing: 24 nets rerouted, 0 cells added, removed, moved or resized; 28 groups pass, gatesim failed on a bench flaw (flush after a core reset), fixed in baec258 and passing alone; own proof equivalent; pose setup +118.8 ps (3.1: +150.4); power 66.19 mW; 614 functional ends moved by over 5 ps, all traced"
 r31,7398977 (3.2 part at 4bc0065),"signoff (whole; all records compared; 2.1, 3.1 and 3.2 --release)",66.8,0,765.7,8.8 (FF),3.2: as r30 (final DEF equal to its digest),0,6943.0,48418,"release 3.2 from a fresh clone: SIGNOFF PASS on 1.0 (29), ECO (30), register-block configuration (30), 2.1 (29), 3.1 (29); 3.2 stopped on a make target that did not build the 3.2 sources in a clean tree, fixed in 4bc0065 and pulled into the clone, then SIGNOFF PASS on p3p_ransac_1ghz_eco (30, release bars); every digest and record compared; own checks and views pass; CI 28 passed"
+r32,5ac60db,"signoff (whole, in one piece; all records compared; 2.1, 3.1 and 3.2 --release)",66.8,0,765.7,8.8 (FF),3.2: as r30 (final DEF equal to its digest),0,6943.0,48418,"release 3.2 from a fresh clone in one run (03:25 to 06:26, exit 0): SIGNOFF PASS on 1.0 (29), ECO (30), register-block configuration (30), 2.1 (29), 3.1 (29) and p3p_ransac_1ghz_eco (30); every digest and record compared; own checks and views pass; CI 28 passed; script tests 110 cases pass"

@@ -1,0 +1,66 @@
+Release run of 3.2 in one piece (run r32)
+=========================================
+
+Run r31 signed off 3.2 only after a make fix had been pulled into its clone.
+Run r32 is the same recipe in one piece: ``make signoff FLOW_CPUS=0-7
+FLOW_THREADS=8 SIGNOFF_JOBS=8 COMPACT_SIGNOFF_FLAGS=--release
+GHZ_SIGNOFF_FLAGS=--release MASK_SIGNOFF_FLAGS=--release`` in a fresh clone of
+``5ac60db`` with an empty ``build/`` under ``/var/cache``. It started at 03:25
+and ended at 06:26 with exit 0, nothing pulled or restarted on the way.
+
+- Every level was rebuilt from the committed files, and each final DEF equals
+  its committed digest: 1.0 ``fd5d29e8``, 1.1 ``d6553ea9``, 2.1 ``611c7f63``,
+  3.1 ``d7079d5b`` and 3.2 ``a1c886e9``.
+- SIGNOFF PASS on 1.0 (29), 1.1 (30), the register-block configuration of 1.1
+  (30), 2.1 with the release bars (29), 3.1 with the release bars (29) and
+  ``p3p_ransac_1ghz_eco`` with the release bars (30), each record compared.
+- The 3.2 sign-off kept its frozen table (cells added, removed, moved and
+  resized 0, 24 nets rerouted, M1 kept but for the change's own VIA12s, noted
+  as ``frozen.except allows 24 changes``), and its gate simulation passed 24
+  of 24 runs from random starts.
+- The changed-module draw (``make mask-register-mutants``) passed its
+  function groups, mutants 15 of 15 items, with the two survivors of 3.1
+  outside the change (the reset of ``pose_tuser``'s logic and of the SEED job
+  copy).
+- Every own check of every level passed. For 3.2: the project's own proof of
+  the routed netlist against the 3.2 RTL (EQUIVALENT), the mutant proofs of
+  1.1 (two proved, the control found different), the GDS comparison (masks
+  changed only at V1 and above, 12 masks), the spare map with its 12 used
+  spares, the abstract against the 1.1 table, the views and views timing, no
+  SLVT cell, and the moved ends against 3.1 (478 at SS and 136 at FF listed,
+  none untraced).
+
+The figures equal r30's and r31's: setup +66.8 ps at SS, hold +8.8 ps at FF,
+power 66.19 mW, 48,418 placed cells, 6,943 um2 of cell area and 468,820 um of
+wire, and every bench figure (217,796 cycles).
+
+``runs/r32_signoff_excerpt.txt`` holds the digest, verdict and check lines.
+
+Beside it
+---------
+
+- CI (``.ci/run`` in a fresh clone of ``7f7ebd9``, empty HOME, cores 8 to 14,
+  beside this run): 28 passed, 0 failed, in about 1,170 s. ``7f7ebd9`` adds
+  check tests to ``5ac60db`` and changes no file that the build reads.
+- The check-test script ``tests/scripts/run.sh`` ran whole in the release
+  clone after the run, with ``7f7ebd9`` pulled in and the grade's trace
+  parasitics made by ``make ghz-trace-signoff`` (whose own verdict is SIGNOFF
+  FAIL by design: the 1.1 layout timed at 1 GHz, setup -109.1 ps at SS as in
+  run r22). All 110 bad-input cases failed as they must, with the expected
+  words, and every clean case passed (``check tests passed``, about two
+  minutes). The 23 new cases cover the GDS comparison, the moved-ends trace
+  and the cone comparison on small generated inputs.
+
+Weak points found while writing those cases
+-------------------------------------------
+
+- The GDS comparison guards only the layers below its first changed layer. An
+  M8 strap added to the small case passes it, so the frozen M8 and M9 of 3.2
+  rest on the sign-off's frozen table alone.
+- ``make mask-cones`` prints the cone comparison without an expected list, so
+  it fails only on unreadable inputs, never on a cone that differs. Its
+  random patterns can miss a difference that needs many inputs at one value.
+- The moved-ends trace takes any coupling change of 0.01 fF or more as the
+  cause of a move, however large the move.
+- The timer path of the moved-ends trace and the GDS comparison's unit check
+  are not in the check tests.

@@ -19,7 +19,8 @@ and the spares and nets of the 3.2 change in [doc/spares_3_2.png](doc/spares_3_2
 
 ## Status
 
-Seven releases stand. **3.2** (commit `7398977`, with the make fix `4bc0065`) adds the interrupt mask, CTRL bit 2,
+Seven releases stand. **3.2** (commit `5ac60db`, whose design and flow files are those of `7398977` with the
+make fix `4bc0065`) adds the interrupt mask, CTRL bit 2,
 to the 1 GHz grade as a metal-only revision of 3.1, built from 12 of its spares with 3.1's
 base layers, M1 and supply layers frozen. **3.1** (commit `4c91fe6`) is the production base of the 1 GHz grade:
 3.0's netlist, function, bench, outline and pins with 59 clusters of spare cells in the base
@@ -30,13 +31,12 @@ outline, pins and netlist of **2.0** (commit `43cc969`). **1.1** (commit `e3b479
 macro at the specification's outline, made as an ECO on **1.0** (commit `03a3c3d`). The
 release note ([doc/release.rst](doc/release.rst)) keeps the history.
 
-The release run r31, `make signoff` from a fresh clone of `7398977` with the release bars
-on 2.1, 3.1 and 3.2, gave **SIGNOFF PASS** on 1.0, 1.1, the register-block configuration of
-1.1, 2.1 and 3.1 with every digest and record compared. Its 3.2 sign-off stopped on a make
-target that did not build the 3.2 sources in a clean tree; after the fix (`4bc0065`), pulled
-into the same clone, `p3p_ransac_1ghz_eco` gave **SIGNOFF PASS** with the release bars, its
-digest and record compared ([runs/r31_release.rst](runs/r31_release.rst)). So 3.2 is signed
-off in the release clone, though not in one piece with the other levels. Run r30 on the
+The release run r32, `make signoff` from a fresh clone of `5ac60db` with the release bars
+on 2.1, 3.1 and 3.2, gave **SIGNOFF PASS** in one piece on 1.0, 1.1, the register-block
+configuration of 1.1, 2.1, 3.1 and 3.2 (`p3p_ransac_1ghz_eco`), with every digest and
+record compared and every own check passed ([runs/r32_release.rst](runs/r32_release.rst)).
+The earlier run r31 needed a make fix pulled into its clone before 3.2's sign-off
+([runs/r31_release.rst](runs/r31_release.rst)). Run r30 on the
 session's build wrote its record, and r29 is the trace of 3.1 before the change
 ([runs/r30_irq_mask_3_2.rst](runs/r30_irq_mask_3_2.rst),
 [runs/r29_mask_trace.rst](runs/r29_mask_trace.rst)). Release 3.1's run
@@ -48,8 +48,10 @@ The cycle trace of the workload at 1.176 and 1.000 ns is
 
 Open items, none of them judged by the sign-off verdict:
 
-- 3.2 was signed off in the release clone after a make fix was pulled, not in one run with
-  the other levels (run r31).
+- The project's GDS comparison of 3.2 guards only the layers below V1 (M8 and M9 rest on
+  the sign-off's frozen table), `make mask-cones` reports cone differences without failing
+  on them, and the moved-ends trace takes any coupling change of 0.01 fF or more as the
+  cause of a move (run r32).
 - An IRQ write applied at the edge of a completion clears that completion at the next edge,
   as in every release since 1.1; the interface specification says so.
 - 3.2's moved-ends check covers the functional mode; the shift mode was compared once by hand.
@@ -74,7 +76,7 @@ Open items, none of them judged by the sign-off verdict:
 ## Targets against measured results
 
 Slacks are the worst of each clock or interface in the sign-off timing, setup at SS and
-hold at FF. 3.2 figures are from run r30 (record commit `baec258`); 3.1 figures from run r27
+hold at FF. 3.2 figures are from run r30 (record commit `baec258`), and run r32 gave the same; 3.1 figures from run r27
 (record commit `4c91fe6`); 2.1 figures from run r20 (commit `f83e02c`, record commit
 `99790db`); 1.1 figures from run r13 (commit `880ae32`). 3.0's are in the release note.
 
