@@ -53,3 +53,68 @@ eco-mutant-proofs: $(ECO_STAMP) $(FLOW_LIBS)
 	  echo "$$verdict" | tee -a $(MUTANT_DIR)/verdicts.txt; \
 	done
 	@! grep -q '^FAIL' $(MUTANT_DIR)/verdicts.txt
+
+# MUTANT PROOFS OF THE 3.2 CHANGE
+# The survivors of the 3.2 draw change a reset that no output shows, each in one of the
+# two changed blocks. The block comes from the file that a case patches, and is seen
+# through its own wrapper in the case folder. Every control changes a value at the
+# ports and must be found different.
+MASK_MUTANT_CASES = tests/cases/mutants_3_2
+MASK_MUTANT_SURVIVORS = pose_tuser_reset job_seed_reset
+MASK_MUTANT_CONTROLS = pose_tvalid_reset pose_tuser_source seed_reset_value irq_mask_reset
+MASK_MUTANT_NAMES = $(MASK_MUTANT_SURVIVORS) $(filter-out $(MASK_MUTANT_SURVIVORS),$(MASK_MUTANT_CONTROLS))
+MASK_MUTANT_DIR = $(MASK_DIR)/mutant_proofs
+MASK_MUTANT_BUDGET = 600
+
+MASK_MUTANT_JOB = "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v']" \
+  "verilog_design1_top: '$$top'" "verilog_design2_top: '$$top'" \
+  "liberty_files: [$(subst $(eval) ,$(comma) ,$(MUTANT_LIBS))]" \
+  "mode: reset" "registers: free" "reset: {rst: 1}" "reset_cycles: 2" "clock: ['clk']" \
+  "coarse_cells: true" "budget_wall_s: $(MASK_MUTANT_BUDGET)" "threads: $(FLOW_THREADS)"
+
+# A control passes only on exit 1 with a verdict of difference, and a survivor only on
+# exit 0 with a verdict of equivalence, so that a crash that exits 1 is not taken for a
+# found difference. The checker is stopped a minute after twice its budget.
+.PHONY: mask-mutant-proofs
+mask-mutant-proofs: $(MASK_STAMP) $(FLOW_LIBS)
+	test -n "$(realpath $(MASK_DIR))"
+	test -n "$(MASK_MUTANT_SURVIVORS)" && test -n "$(MASK_MUTANT_CONTROLS)"
+	rm -rf $(MASK_MUTANT_DIR) && mkdir -p $(MASK_MUTANT_DIR)
+	@for name in $(MASK_MUTANT_NAMES); do \
+	  work=$(realpath $(MASK_DIR))/mutant_proofs/$$name; \
+	  mkdir -p $$work/in $$work/rtl; \
+	  block=$$(sed -n 's|^+++ b/rtl/\([a-z_0-9]*\)\.sv$$|\1|p' $(MASK_MUTANT_CASES)/$$name.patch | head -1); \
+	  top=observe_$$block; \
+	  unit="$(MASK_SRC)/rtl/p3p_pkg.sv $(MASK_SRC)/rtl/$$block.sv $(MASK_MUTANT_CASES)/$$top.sv"; \
+	  expected=$$(case " $(MASK_MUTANT_SURVIVORS) " in *" $$name "*) echo 0;; *) echo 1;; esac); \
+	  if [ -z "$$block" ]; then \
+	    verdict="FAIL $$name no patched block in $(MASK_MUTANT_CASES)/$$name.patch"; \
+	  elif ! cp $$unit $$work/rtl/ 2> $$work/copy.log; then \
+	    verdict="FAIL $$name sources missing, see $$work/copy.log"; \
+	  elif ! taskset -c $(FLOW_CPUS) gatesyn ref --top $$top $(addprefix --lib ,$(MUTANT_LIBS)) -o $$work/in/ref.v $$unit \
+	       > $$work/ref.log 2>&1; then \
+	    verdict="FAIL $$name reference, see $$work/ref.log"; \
+	  elif ! sed 's|^--- a/rtl/|--- a/|; s|^+++ b/rtl/|+++ b/|' $(MASK_MUTANT_CASES)/$$name.patch | \
+	       patch -s -N -F 0 -p1 --no-backup-if-mismatch -d $$work/rtl; then \
+	    verdict="FAIL $$name patch does not apply"; \
+	  elif ! taskset -c $(FLOW_CPUS) gatesyn --top $$top $(addprefix --lib ,$(MUTANT_LIBS)) --same-polarity \
+	       --threads $(FLOW_THREADS) -o $$work/in/net.v $$work/rtl/p3p_pkg.sv $$work/rtl/$$block.sv \
+	       $$work/rtl/$$top.sv > $$work/synth.log 2>&1; then \
+	    verdict="FAIL $$name synthesis, see $$work/synth.log"; \
+	  else \
+	    printf '%s\n' $(MASK_MUTANT_JOB) > $$work/job.yaml; \
+	    start=$$(date +%s%3N); \
+	    (cd $$work && timeout $$((2 * $(MASK_MUTANT_BUDGET) + 60)) taskset -c $(FLOW_CPUS) eqcheck --config job.yaml \
+	       > eqcheck.log 2>&1); status=$$?; \
+	    elapsed=$$(($$(date +%s%3N) - start)); \
+	    grep -h 'Verdict' $$work/eqcheck.log; \
+	    verdict="FAIL $$name exit $$status where $$expected was due, see $$work/eqcheck.log"; \
+	    case $$expected$$status in \
+	      00) grep -q 'Verdict: EQUIVALENT' $$work/eqcheck.log && verdict="proved $$name in $$elapsed ms";; \
+	      11) grep -q 'Verdict: NOT-EQUIVALENT' $$work/eqcheck.log && verdict="differs $$name (control) in $$elapsed ms";; \
+	    esac; \
+	  fi; \
+	  echo "$$verdict" | tee -a $(MASK_MUTANT_DIR)/verdicts.txt; \
+	done
+	test -s $(MASK_MUTANT_DIR)/verdicts.txt
+	@! grep -q '^FAIL' $(MASK_MUTANT_DIR)/verdicts.txt
