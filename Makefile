@@ -140,3 +140,4 @@ signoff: gds
 	$(MAKE) def-digest-check DIGEST_LEVEL=3.2
 	$(MAKE) mask-signoff
 	$(MAKE) mask-register-mutants
+	$(MAKE) mask-mutant-proofs
