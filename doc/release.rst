@@ -31,6 +31,11 @@ with the release bars, every digest and record compared
 (``runs/r32_release.rst``). The earlier run r31 reached the same verdicts
 only after that fix was pulled into its clone (``runs/r31_release.rst``).
 
+The two survivors of the changed-module draw (the reset of ``pose_tuser`` and
+of the SEED job copy) change nothing that the ports define. Each is proved
+equal on its block seen through the port rules (``make
+mask-mutant-proofs``), which was added to ``make signoff`` after run r32.
+
 For the integrator
 ------------------
 

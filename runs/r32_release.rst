@@ -51,6 +51,18 @@ Beside it
   minutes). The 23 new cases cover the GDS comparison, the moved-ends trace
   and the cone comparison on small generated inputs.
 
+- After the run, the two survivors of the changed-module draw got a proof
+  each (``make mask-mutant-proofs``, now the last step of ``make signoff``),
+  run alone in the release clone at ``bb53482``. Each survivor's block is
+  compared with its mutant from a reset, registers free, through a wrapper
+  that applies the port rules: ``pose_tuser`` is compared only while
+  ``pose_tvalid`` is high, and the SEED copy only once a ``frame_done`` has
+  loaded it. Both proved equal in under a second, and the four controls (no
+  reset of ``pose_tvalid`` or of the mask, ``pose_tuser`` from the last-beat
+  flag, another SEED reset value) were found different. The target failed as
+  it must with a control listed as a survivor, with either wrapper's rule
+  taken out, on a patch that does not apply and on a job the checker refuses.
+
 Weak points found while writing those cases
 -------------------------------------------
 
@@ -64,3 +76,9 @@ Weak points found while writing those cases
   cause of a move, however large the move.
 - The timer path of the moved-ends trace and the GDS comparison's unit check
   are not in the check tests.
+- The survivor proofs never met a real time-out; a checker that gives no answer
+  takes the same failing branch as the refused job that was tried. The 1.1
+  proofs (``make eco-mutant-proofs``, left as released) take a control as
+  different on its exit status alone, without reading the verdict line.
+- Both survivor proofs hold for the block alone with free inputs, not for the
+  whole top.

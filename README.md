@@ -62,7 +62,10 @@ Open items, none of them judged by the sign-off verdict:
 - The two survivors of the register-block draw of 1.1 (the reset of the SEED job copy
   and the reset value of the error flag) are proved equal only on the register block
   seen through the top level's read conditions, which are taken from the RTL by
-  reading; the proof of the whole top gave no answer in 30 minutes.
+  reading; the proof of the whole top gave no answer in 30 minutes. The two survivors of
+  3.2's changed-module draw (the reset of `pose_tuser` and of the SEED job copy) are proved
+  the same way, each on its block seen through the port rules (`make mask-mutant-proofs`,
+  added after run r32 and run alone in its clone).
 - The SRAMs have a typical-only timing view (derated by 10%) and no layout, so their
   timing and power are estimates and DRC and LVS take them as LEF pins. DRC reads a
   share of the die's windows, as the command draws them. The kit has no antenna rules.
