@@ -41,7 +41,9 @@ Beside it
 
 - CI (``.ci/run`` in a fresh clone of ``7f7ebd9``, empty HOME, cores 8 to 14,
   beside this run): 28 passed, 0 failed, in about 1,170 s. ``7f7ebd9`` adds
-  check tests to ``5ac60db`` and changes no file that the build reads.
+  check tests to ``5ac60db`` and changes no file that the build reads. CI on
+  ``61012cb``, after the survivor proofs below: 28 passed, 0 failed, in about
+  780 s.
 - The check-test script ``tests/scripts/run.sh`` ran whole in the release
   clone after the run, with ``7f7ebd9`` pulled in and the grade's trace
   parasitics made by ``make ghz-trace-signoff`` (whose own verdict is SIGNOFF
