@@ -165,25 +165,33 @@ mask-views: $(MASK_DIR)/final.odb
 	$(MAKE) mask-moves $(MASK_AS_FLOW) VIEWS_SIGNOFF=$(MASK_SIGNOFF_DIR)
 
 # ENDS THAT MOVED AGAINST 3.1
-# Every end of the functional mode whose slack moves by more than 5 ps against 3.1, at
-# SS and at FF, traced to a rerouted net on its pin or worst path, or to a rerouted net
-# beside a net of that path, from the delivered views of both releases. The target
-# fails on an end it cannot trace.
+# Every end of both modes whose slack moves by more than 5 ps against 3.1, at SS and at
+# FF, traced to a rerouted net on its pin or worst path, or to a rerouted net beside a
+# net of that path, from the delivered views of both releases. The target fails on an
+# end it cannot trace.
+MASK_MOVES_TABLES = $(foreach mode,func shift,$(foreach corner,ss ff,$(mode)_$(corner).tsv))
+
+# 3.1's tables are made in a make of their own, which must name 3.1's sign-off run: the
+# 3.2 run handed down from the caller would otherwise be copied into 3.1's parasitics.
+
 .PHONY: mask-moves
-mask-moves: $(MASK_DIR)/views/timing/func_ss.tsv $(MASK_DIR)/views/timing/func_ff.tsv
+mask-moves: $(addprefix $(MASK_DIR)/views/timing/,$(MASK_MOVES_TABLES))
+	$(MAKE) $(addprefix $(GHZ_DIR)/views/timing/,$(MASK_MOVES_TABLES)) $(GHZ_AS_FLOW) VIEWS_SIGNOFF=$(GHZ_SIGNOFF_DIR)
 	mkdir -p $(MASK_CHECKS)/moves
-	@for corner in ss ff; do \
+	@for mode in func shift; do for corner in ss ff; do \
 	  libs="$$(test $$corner = ss && echo '$(GHZ_LIBS)' || echo '$(subst _SS_,_FF_,$(GHZ_LIBS))')"; \
-	  $(PYTHON) scripts/endpoint_moves.py --label func_$$corner --require-traced \
-	    --base-table $(GHZ_DIR)/views/timing/func_$$corner.tsv --new-table $(MASK_DIR)/views/timing/func_$$corner.tsv \
+	  $(PYTHON) scripts/endpoint_moves.py --label $${mode}_$$corner --require-traced \
+	    --base-table $(GHZ_DIR)/views/timing/$${mode}_$$corner.tsv \
+	    --new-table $(MASK_DIR)/views/timing/$${mode}_$$corner.tsv \
 	    --base-spef $(GHZ_DIR)/views/spef/p3p_ransac_$$corner.spef --new-spef $(MASK_DIR)/views/spef/p3p_ransac_$$corner.spef \
 	    --touched $(MASK_DIR)/touched_nets.txt --spares $(MASK_DIR)/used_spares.txt --timer "$(STA_RUN)" --libs "$$libs" \
 	    --base-netlist $(GHZ_DIR)/views/p3p_ransac.v --new-netlist $(MASK_DIR)/views/p3p_ransac.v \
-	    --base-sdc $(GHZ_DIR)/views/sdc/p3p_ransac_func_$$corner.sdc \
-	    --new-sdc $(MASK_DIR)/views/sdc/p3p_ransac_func_$$corner.sdc \
-	    --base-paths $(MASK_CHECKS)/moves/func_$${corner}_3_1.txt --new-paths $(MASK_CHECKS)/moves/func_$${corner}_3_2.txt \
-	    --output $(MASK_CHECKS)/moves/func_$$corner.txt || exit 1; \
-	done
+	    --base-sdc $(GHZ_DIR)/views/sdc/p3p_ransac_$${mode}_$$corner.sdc \
+	    --new-sdc $(MASK_DIR)/views/sdc/p3p_ransac_$${mode}_$$corner.sdc \
+	    --base-paths $(MASK_CHECKS)/moves/$${mode}_$${corner}_3_1.txt \
+	    --new-paths $(MASK_CHECKS)/moves/$${mode}_$${corner}_3_2.txt \
+	    --output $(MASK_CHECKS)/moves/$${mode}_$$corner.txt || exit 1; \
+	done; done
 
 # SPARE MAP OF 3.2
 # The grade's map script on the changed database, checked against its DEF and scan

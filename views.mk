@@ -126,6 +126,15 @@ $(VIEWS_TIMING_DIR)/func_%.tsv: $(VIEWS_DIR)/p3p_ransac.v $(VIEWS_DIR)/spef/p3p_
 	  TIMING_TABLE=$@ $(VIEWS_TIMING_RUN) scripts/views_timing.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
 	$(PNR_LOG_CHECK) $(@:.tsv=.log)
 
+# The shift mode's tables are made only for the comparison of ends between releases.
+$(VIEWS_TIMING_DIR)/shift_%.tsv: $(VIEWS_DIR)/p3p_ransac.v $(VIEWS_DIR)/spef/p3p_ransac_%.spef \
+    $(VIEWS_TIMING_SDC_DIR)/p3p_ransac_shift_%.sdc $(call sums,scripts/views_timing.tcl) $(CORNER_LIBS_SS) $(BACK_LIBS)
+	mkdir -p $(@D)
+	TIMING_LIBS="$(call corner_libs,$*)" TIMING_NETLIST=$(VIEWS_DIR)/p3p_ransac.v \
+	  TIMING_SPEF=$(VIEWS_DIR)/spef/p3p_ransac_$*.spef TIMING_SDC=$(VIEWS_TIMING_SDC_DIR)/p3p_ransac_shift_$*.sdc \
+	  TIMING_TABLE=$@ $(VIEWS_TIMING_RUN) scripts/views_timing.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
+	$(PNR_LOG_CHECK) $(@:.tsv=.log)
+
 check-views-timing: $(VIEWS_TIMING_TABLES)
 	$(VIEWS_TIMING_CHECK)
 

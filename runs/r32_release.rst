@@ -65,6 +65,16 @@ Beside it
   it must with a control listed as a survivor, with either wrapper's rule
   taken out, on a patch that does not apply and on a job the checker refuses.
 
+- ``make mask-moves`` now traces the shift mode's ends too, from shift-mode
+  tables of both releases' delivered views (``views.mk``). It was added after
+  the run and ran alone in the release clone: the functional figures are
+  r32's, and the shift mode lists 940 ends at SS and 36 at FF, none untraced,
+  as the comparison by hand in r30 did. A first try copied the 3.2 sign-off
+  parasitics into 3.1's views, since the make of 3.1's tables inherited the
+  caller's sign-off folder. The timer then failed on a net that 3.1's netlist
+  lacks. The target now names 3.1's sign-off run, and 3.1's views in the clone
+  were made again and compared equal, file by file, with the session build's.
+
 Weak points found while writing those cases
 -------------------------------------------
 

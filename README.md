@@ -54,7 +54,6 @@ Open items, none of them judged by the sign-off verdict:
   cause of a move (run r32).
 - An IRQ write applied at the edge of a completion clears that completion at the next edge,
   as in every release since 1.1; the interface specification says so.
-- 3.2's moved-ends check covers the functional mode; the shift mode was compared once by hand.
 - 3.2's frozen check counts each VIA12 that the change adds or removes at a cell pin as an M1
   change. The 24 nets of the change are listed under `except` with the reason, since the
   layer-by-layer GDS comparison shows the M1 mask unchanged; M1 stays frozen for every other
