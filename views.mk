@@ -118,21 +118,20 @@ $(VIEWS_DIR)/sdc/p3p_ransac_shift_%.sdc: $(VIEWS_ARRIVAL_DIR)/shift_%.tsv $(call
 # with the sign-off run's reports.
 corner_libs = $(CORNER_LIBS_$(call corner_name,$(1)))
 
+views_timing = mkdir -p $(@D) && \
+  TIMING_LIBS="$(call corner_libs,$*)" TIMING_NETLIST=$(VIEWS_DIR)/p3p_ransac.v \
+  TIMING_SPEF=$(VIEWS_DIR)/spef/p3p_ransac_$*.spef TIMING_SDC=$(VIEWS_TIMING_SDC_DIR)/p3p_ransac_$(1)_$*.sdc \
+  TIMING_TABLE=$@ $(VIEWS_TIMING_RUN) scripts/views_timing.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
+
 $(VIEWS_TIMING_DIR)/func_%.tsv: $(VIEWS_DIR)/p3p_ransac.v $(VIEWS_DIR)/spef/p3p_ransac_%.spef \
     $(VIEWS_TIMING_SDC_DIR)/p3p_ransac_func_%.sdc $(call sums,scripts/views_timing.tcl) $(CORNER_LIBS_SS) $(BACK_LIBS)
-	mkdir -p $(@D)
-	TIMING_LIBS="$(call corner_libs,$*)" TIMING_NETLIST=$(VIEWS_DIR)/p3p_ransac.v \
-	  TIMING_SPEF=$(VIEWS_DIR)/spef/p3p_ransac_$*.spef TIMING_SDC=$(VIEWS_TIMING_SDC_DIR)/p3p_ransac_func_$*.sdc \
-	  TIMING_TABLE=$@ $(VIEWS_TIMING_RUN) scripts/views_timing.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
+	$(call views_timing,func)
 	$(PNR_LOG_CHECK) $(@:.tsv=.log)
 
 # The shift mode's tables are made only for the comparison of ends between releases.
 $(VIEWS_TIMING_DIR)/shift_%.tsv: $(VIEWS_DIR)/p3p_ransac.v $(VIEWS_DIR)/spef/p3p_ransac_%.spef \
     $(VIEWS_TIMING_SDC_DIR)/p3p_ransac_shift_%.sdc $(call sums,scripts/views_timing.tcl) $(CORNER_LIBS_SS) $(BACK_LIBS)
-	mkdir -p $(@D)
-	TIMING_LIBS="$(call corner_libs,$*)" TIMING_NETLIST=$(VIEWS_DIR)/p3p_ransac.v \
-	  TIMING_SPEF=$(VIEWS_DIR)/spef/p3p_ransac_$*.spef TIMING_SDC=$(VIEWS_TIMING_SDC_DIR)/p3p_ransac_shift_$*.sdc \
-	  TIMING_TABLE=$@ $(VIEWS_TIMING_RUN) scripts/views_timing.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
+	$(call views_timing,shift)
 	$(PNR_LOG_CHECK) $(@:.tsv=.log)
 
 check-views-timing: $(VIEWS_TIMING_TABLES)
