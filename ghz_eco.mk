@@ -173,7 +173,6 @@ MASK_MOVES_TABLES = $(foreach mode,func shift,$(foreach corner,ss ff,$(mode)_$(c
 
 # 3.1's tables are made in a make of their own, which must name 3.1's sign-off run: the
 # 3.2 run handed down from the caller would otherwise be copied into 3.1's parasitics.
-
 .PHONY: mask-moves
 mask-moves: $(addprefix $(MASK_DIR)/views/timing/,$(MASK_MOVES_TABLES))
 	$(MAKE) $(addprefix $(GHZ_DIR)/views/timing/,$(MASK_MOVES_TABLES)) $(GHZ_AS_FLOW) VIEWS_SIGNOFF=$(GHZ_SIGNOFF_DIR)
