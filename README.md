@@ -48,6 +48,9 @@ The cycle trace of the workload at 1.176 and 1.000 ns is
 
 Open items, none of them judged by the sign-off verdict:
 
+- Two own checks joined `make signoff` after run r32: the survivor proofs of 3.2 and the
+  shift mode of 3.2's moved-ends trace. Each ran alone in r32's clone and passed, but not
+  yet inside a whole run.
 - The project's GDS comparison of 3.2 guards only the layers below V1 (M8 and M9 rest on
   the sign-off's frozen table), `make mask-cones` reports cone differences without failing
   on them, and the moved-ends trace takes any coupling change of 0.01 fF or more as the
