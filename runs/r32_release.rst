@@ -43,7 +43,8 @@ Beside it
   beside this run): 28 passed, 0 failed, in about 1,170 s. ``7f7ebd9`` adds
   check tests to ``5ac60db`` and changes no file that the build reads. CI on
   ``61012cb``, after the survivor proofs below: 28 passed, 0 failed, in about
-  780 s.
+  780 s. CI on ``16e7fa3``, after the shift-mode moved ends: 28 passed, 0
+  failed, in about 800 s, and the check tests passed whole again there.
 - The check-test script ``tests/scripts/run.sh`` ran whole in the release
   clone after the run, with ``7f7ebd9`` pulled in and the grade's trace
   parasitics made by ``make ghz-trace-signoff`` (whose own verdict is SIGNOFF
