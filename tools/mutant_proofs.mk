@@ -15,11 +15,12 @@ MUTANT_LIBS = $(foreach lib,$(CELL_LIBS),$(realpath $(lib)))
 # Both designs start from rst held for two clk edges, and from then on every output
 # must agree at every edge for all inputs. The registers are free, since the mutant of
 # job_seed has no reset and cannot be paired with the golden's.
-MUTANT_JOB = "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v']" \
-  "verilog_design1_top: 'observe_cfg_regs'" "verilog_design2_top: 'observe_cfg_regs'" \
+mutant_job = "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v']" \
+  "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
   "liberty_files: [$(subst $(eval) ,$(comma) ,$(MUTANT_LIBS))]" \
   "mode: reset" "registers: free" "reset: {rst: 1}" "reset_cycles: 2" "clock: ['clk']" \
-  "coarse_cells: true" "budget_wall_s: 600" "threads: $(FLOW_THREADS)"
+  "coarse_cells: true" "budget_wall_s: $(2)" "threads: $(FLOW_THREADS)"
+MUTANT_JOB = $(call mutant_job,observe_cfg_regs,600)
 
 .PHONY: eco-mutant-proofs
 eco-mutant-proofs: $(ECO_STAMP) $(FLOW_LIBS)
@@ -66,11 +67,7 @@ MASK_MUTANT_NAMES = $(MASK_MUTANT_SURVIVORS) $(filter-out $(MASK_MUTANT_SURVIVOR
 MASK_MUTANT_DIR = $(MASK_DIR)/mutant_proofs
 MASK_MUTANT_BUDGET = 600
 
-MASK_MUTANT_JOB = "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v']" \
-  "verilog_design1_top: '$$top'" "verilog_design2_top: '$$top'" \
-  "liberty_files: [$(subst $(eval) ,$(comma) ,$(MUTANT_LIBS))]" \
-  "mode: reset" "registers: free" "reset: {rst: 1}" "reset_cycles: 2" "clock: ['clk']" \
-  "coarse_cells: true" "budget_wall_s: $(MASK_MUTANT_BUDGET)" "threads: $(FLOW_THREADS)"
+MASK_MUTANT_JOB = $(call mutant_job,$$top,$(MASK_MUTANT_BUDGET))
 
 # A control passes only on exit 1 with a verdict of difference, and a survivor only on
 # exit 0 with a verdict of equivalence, so that a crash that exits 1 is not taken for a
