@@ -506,24 +506,16 @@ AHB and ``hresetn``, setup / hold          +879.2 / +15.6 ps  r08
 Resets
 ======
 
-Both clocks must run while either reset is asserted. The resets can be
-asserted alone or together, at any time, for at least these lengths:
-
-===========  ===========================  ====================================
-Reset        Minimum low time             Timing
-===========  ===========================  ====================================
-``rst_n``    16 ``clk`` cycles (18.8 ns)  asynchronous, both edges synchronized
-``hresetn``  8 ``hclk`` cycles (20 ns)    synchronous to ``hclk``
-===========  ===========================  ====================================
-
-The core enters and leaves reset two or three ``clk`` edges after ``rst_n``
-changes. At power-up we expect this sequence:
+The resets, their minimum lengths and the clock frequencies for which these
+hold, and when either clock may stop, are specified in the interface
+specification (section Resets). At power-up we expect this sequence:
 
 #. Start ``clk`` and ``hclk`` with both resets low, and hold the resets for
    their minimum lengths.
 #. Release the resets, in either order.
-#. Start the first AHB access at the eighth ``hclk`` edge after ``rst_n``
-   rises or later. An earlier access gets ERROR and changes nothing.
+#. Start the first AHB access no earlier than the ``hclk`` edge after
+   ``rst_n`` rises that the interface specification gives (section Resets).
+   An earlier access can get ERROR, and then changes nothing.
 #. Write the configuration and the stopping table, then set
    CTRL.TABLE_LOADED.
 #. Send the first frame. ``match_tready`` rises only once the core has left
@@ -531,9 +523,7 @@ changes. At power-up we expect this sequence:
 
 A core reset alone returns the configuration to its reset values,
 TABLE_LOADED included, so the SoC must repeat the last two steps after it.
-A fabric reset alone leaves the core and the configuration as they are. The
-full effect of each reset is specified in the interface specification
-(section Resets).
+A fabric reset alone leaves the core and the configuration as they are.
 
 Test
 ====
@@ -622,12 +612,11 @@ The new bit
 
 While IRQ_MASK is 1 the ``irq`` port is low. IRQ bit 0 still sets on a
 completion, reads and clears as before, and the match stream's wait on
-CTRL.HOLD still uses IRQ bit 0, so a masked completion still holds the next
-frame back when HOLD is set. The mask is cleared by the core reset and kept
-through a fabric reset alone. After every ``clk`` edge ``irq`` equals IRQ bit
-0 AND NOT IRQ_MASK, so a write that sets the mask at the edge of a completion
-never lets ``irq`` pulse (interface specification, section Requests that
-meet).
+CTRL.HOLD still uses IRQ bit 0 (interface specification, section Match
+stream). The mask is cleared by the core reset and kept through a fabric reset
+alone. After every ``clk`` edge ``irq`` equals IRQ bit 0 AND NOT IRQ_MASK, so
+a write that sets the mask at the edge of a completion never lets ``irq``
+pulse (interface specification, section Requests that meet).
 
 Bit 2 of CTRL was reserved before 3.2: it read as 0 and ignored writes.
 Software that writes 1s to CTRL's reserved bits, for example by writing back

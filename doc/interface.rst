@@ -71,9 +71,11 @@ handshake of the beat with ``match_tlast`` set. N is the number of complete
 correspondences in the frame. ``match_tready`` falls in the cycle after the
 frame-ending handshake, so no beat of the next frame is taken, and it stays
 low until the last beat of the result packet has been accepted. With CTRL.HOLD
-set it also stays low until IRQ bit 0 is cleared, whatever CTRL.IRQ_MASK
-holds. Between frames, and after a core reset, beats without ``match_tuser``
-are accepted and discarded.
+set by a write applied no later than the ``clk`` edge after the one that takes
+the packet's beat 6, it also stays low until IRQ bit 0 or HOLD is cleared,
+whatever CTRL.IRQ_MASK holds. HOLD set later does not stop the stream before
+the next packet ends. Between frames, and after a core reset, beats without
+``match_tuser`` are accepted and discarded.
 
 A malformed frame still ends with a result packet. Its pose words are zero,
 its inlier and iteration counts are zero and its stop reason is 3. The error
@@ -132,8 +134,9 @@ Error  Meaning                                          Stop   Meaning
 =====  ===============================================  =====  ========================================
 
 IRQ bit 0 is set in the cycle after the handshake of beat 6 and stays set
-until a 1 is written to it. By the time it is set, ITER_COUNT, BEST_INLIERS
-and FRAME_SIZE hold the packet's counts.
+until a 1 is written to it. ITER_COUNT, BEST_INLIERS and FRAME_SIZE take the
+packet's counts two ``clk`` edges after IRQ bit 0 sets, so a read that starts
+after IRQ bit 0 has been read as 1, or after ``irq`` has risen, sees them.
 
 ``irq`` is a flop output. After every ``clk`` edge it equals IRQ bit 0 AND NOT
 CTRL.IRQ_MASK, both taken as they stand after that edge. With the mask at 0,
@@ -180,8 +183,10 @@ Writes to read-only registers are ignored and end OKAY.
      - STATUS
      - RO
      - 0
-     - bit 0 busy (job running), bit 1 ingest active, [7:4] error code of the
-       last packet
+     - Bit 0 busy, set at the second ``clk`` edge after a frame-ending
+       handshake, malformed frames included, and cleared at the edge after
+       the one that takes beat 6 of the frame's packet. Bit 1 ingest active.
+       [7:4] error code of the last packet, updated as busy clears.
    * - 0x008
      - IRQ
      - RW1C
@@ -256,7 +261,8 @@ extended to 32 bits.
 The job settings are SEED, MAX_ITER, CYCLE_BUDGET, THR2, the three SPRT
 registers, PROSAC_GROWTH and CTRL.TABLE_LOADED. A job uses the copy of them
 taken at its frame-ending handshake, so a write during a job applies to the
-next frame. CTRL.HOLD, CTRL.IRQ_MASK and IRQ act at once.
+next frame. CTRL.HOLD, CTRL.IRQ_MASK and IRQ are used live, not from the
+copy.
 
 Software that writes 1s to the reserved bits of CTRL sets IRQ_MASK from
 release 3.2 on, and then sees no ``irq``.
@@ -268,10 +274,18 @@ cycles: ``hreadyout`` low with ``hresp`` high, then ``hreadyout`` high with
 ``hresp`` high. IDLE and BUSY transfers, and cycles without ``ahb_hsel``, end
 OKAY with no wait state. A burst is served as a sequence of single transfers,
 so ``hburst`` has no effect. Every other transfer crosses to the core domain,
-and ``hreadyout`` stays low until it has returned. The core applies a write
-at the fourth ``clk`` edge after the ``hclk`` edge that ends the first cycle
-of its data phase, when each synchronizer settles at once, as in simulation.
-Metastability can add one ``clk`` cycle.
+and ``hreadyout`` stays low until it has returned.
+
+The core applies an access at the fourth ``clk`` edge after the ``hclk`` edge
+that raises its request, when each synchronizer settles at once, as in
+simulation. A write takes effect at that edge, apart from the clear of IRQ bit
+0 (see Result packet), and a read returns the values held just before it. The
+request is raised at the ``hclk`` edge that ends the first cycle of the data
+phase, or, while the previous crossing's acknowledge is still seen, at the
+third ``hclk`` edge after the core lowers it. The core lowers it at the third
+``clk`` edge after the ``hclk`` edge that starts the previous transfer's
+response (``hreadyout`` high, or the first ERROR cycle). Metastability can add
+one cycle of the receiving clock at each synchronizer.
 
 Hypothesis RAM
 ==============
@@ -300,7 +314,7 @@ macro has no write mask. The RAM has no reset value.
    * - 0x58 to 0x5D
      - best pose, same layout, zero at the start of a job
    * - 0x5E
-     - [31:0] best inliers, [63:32] iteration count
+     - [31:0] best inliers, [63:32] iterations run, as in beat 6
    * - 0x5F
      - reserved
    * - 0x60 to 0x6F
@@ -324,10 +338,11 @@ Bits     Field
 [63:48]  iteration number t
 =======  ============================================
 
-The sequencer owns the RAM from the frame-ending handshake until the last
-beat of the result packet has been accepted, malformed frames included. An
-AHB access to the window that starts in that period gets ERROR and changes
-nothing. At every other time, ingest included, the window is open.
+The sequencer owns the RAM from the third ``clk`` edge after the frame-ending
+handshake through the edge after the one that takes the packet's beat 6,
+malformed frames included. A window access that the core applies in that
+period gets ERROR and changes nothing. At every other time, ingest included,
+the window is open.
 
 Resets
 ======
@@ -336,8 +351,10 @@ Resets
 core enters reset two or three ``clk`` edges after ``rst_n`` falls and leaves
 it two or three edges after it rises. ``hresetn`` is synchronous to ``hclk``
 and acts at the first ``hclk`` edge at which it is low. Both clocks must run
-during either reset. The resets can be asserted alone or together, at any
-time, for at least these lengths:
+during either reset. Outside reset, ``hclk`` may stop while no AHB transfer is
+in flight, and ``clk`` while no frame, job, result packet or AHB transfer is
+in flight. The resets can be asserted alone or together, at any time, for at
+least these lengths:
 
 .. list-table::
    :header-rows: 1
@@ -348,6 +365,10 @@ time, for at least these lengths:
      - 16 ``clk`` cycles (18.8 ns)
    * - ``hresetn``
      - 8 ``hclk`` cycles (20 ns)
+
+These lengths and the edge counts of this section hold for ``clk`` up to its
+rated frequency and ``hclk`` up to 400 MHz, with the ``hclk`` period from 2 to
+6 ``clk`` periods.
 
 .. list-table:: Effect of one reset alone
    :header-rows: 1
@@ -391,7 +412,7 @@ A beat offered on the match stream in the first cycle after ``rst_n`` rises
 waits, because ``match_tready`` rises only after the core has left reset. An
 AHB address phase in the first ``hclk`` cycle after ``hresetn`` rises is
 taken. After ``rst_n`` rises, an access gets ERROR until the fabric domain
-sees the release, which takes at most three ``clk`` and five ``hclk`` edges.
+sees the release, which takes at most four ``clk`` and five ``hclk`` edges.
 Accesses that start at the eighth ``hclk`` edge after ``rst_n`` rises or later
 are served. A read never ends OKAY with wrong data.
 
@@ -422,13 +443,13 @@ Requests that meet
      - the read returns the old value
    * - AHB window access and the sequencer's claim at the frame-ending
        handshake
-     - decided when the access starts. An access that started before the
-       handshake finishes, read-modify-write included, and the sequencer
-       takes the RAM after it. An access that starts later gets ERROR.
+     - decided at the edge at which the core applies the access. One applied
+       up to the second edge after the handshake finishes, read-modify-write
+       included, and the sequencer takes the RAM after it. One applied later
+       gets ERROR.
    * - stopping-table write at the frame boundary
-     - as above, so a write that started before the handshake is seen by the
-       job. The job uses the table only if TABLE_LOADED was set before the
-       handshake.
+     - as above, so a table write applied up to that edge is seen by the job.
+       The job uses the table only if TABLE_LOADED is set in its job copy.
    * - configuration write and the frame-ending handshake
      - a write whose AHB transfer ended before the handshake applies to this
        frame, and one that starts after it applies to the next. For a write
@@ -473,5 +494,5 @@ Requests that meet
    * - back-to-back AHB transfers
      - served in order, each after the previous crossing has returned
    * - match beat after the frame-ending handshake
-     - not taken until the result packet has been accepted (and ``irq``
-       cleared with HOLD set)
+     - not taken until the result packet has been accepted, and longer with
+       CTRL.HOLD set (see Match stream)

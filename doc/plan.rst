@@ -91,7 +91,8 @@ operations, in this order:
 The SPRT ratio of a pose is a 24-bit signed Q8.16 value that starts at 0. Each
 point adds SPRT_INLIER or SPRT_OUTLIER, and the sum saturates to the range
 -2**23 to 2**23 - 1. The pose is rejected as soon as the ratio exceeds
-SPRT_LIMIT. A pose that is not rejected after N points survives with its
+SPRT_LIMIT. The test follows each point's increment, so every pose scores at
+least one point. A pose that is not rejected after N points survives with its
 inlier count.
 
 A survivor with more inliers than the best so far (strictly more) becomes the
@@ -252,8 +253,9 @@ edges must sample ``rst`` high, one of which may go metastable, so ``rst``
 must stay high for 2 x 2.5 = 5.0 ns, which is 5 ``clk`` cycles. ``rst``
 follows ``rst_n`` through two flops and can lose one cycle when the falling
 edge resolves late, so ``rst_n`` needs 6 cycles (7.1 ns). The minimum in
-the interface specification still covers this floor with ``hclk`` at half its
-nominal rate.
+the interface specification, 16 cycles, still covers this floor at the
+longest ``hclk`` period that it allows, 6 ``clk`` periods, where ``rst_n``
+needs 2 x 6 + 1 = 13 cycles.
 
 The fabric reset must outlast the access that the core half may still be
 performing. At the release the fabric's synchronized acknowledge reads low
@@ -271,8 +273,9 @@ acknowledge cleared                                 1
 total (16.5 ns)                                     14
 ==================================================  ======
 
-Rounded up to whole ``hclk`` cycles this is 7 (17.5 ns), and the minimum in
-the interface specification adds one cycle of margin.
+Rounded up to whole ``hclk`` cycles this is 7 (17.5 ns), and it is also 7 at
+the shortest ``hclk`` period that the interface specification allows, 2
+``clk`` periods. The minimum there adds one cycle of margin.
 
 Clock gating and scan
 ---------------------
