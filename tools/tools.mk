@@ -6,7 +6,7 @@ SYNTH_RUN = SYNTH_OUT=$(FLOW_DIR)/synth SYNTH_SDC=$(FLOW_SDC) SYNTH_RTL="$(RTL_F
             taskset -c $(FLOW_CPUS) gatesyn tools/synth.tcl
 ECO_SYNTH_RUN = SYNTH_OUT=$(ECO_DIR)/synth SYNTH_SDC=$(FLOW_SDC) SYNTH_RTL="$(ECO_RTL_FILES)" \
                 taskset -c $(FLOW_CPUS) gatesyn tools/synth.tcl
-GHZ_SYNTH_RUN = SYNTH_OUT=$(GHZ_DIR)/synth SYNTH_SDC=$(GHZ_SDC) SYNTH_RTL="$(ECO_RTL_FILES)" \
+GHZ_SYNTH_RUN = SYNTH_OUT=$(GHZ_DIR)/synth SYNTH_SDC=$(GHZ_SDC) SYNTH_RTL="$(GHZ_RTL_FILES)" \
                 taskset -c $(FLOW_CPUS) gatesyn tools/synth.tcl
 MASK_SYNTH_RUN = SYNTH_OUT=$(MASK_DIR)/synth SYNTH_SDC=$(GHZ_SDC) SYNTH_RTL="$(MASK_RTL_FILES)" \
                  taskset -c $(FLOW_CPUS) gatesyn tools/synth.tcl
