@@ -3,6 +3,7 @@ source flow/back_settings.tcl
 source flow/corners.tcl
 source flow/scan_lib.tcl
 source flow/ghz/slvt.tcl
+source flow/ghz/spare_reach.tcl
 set flow_dir $env(FLOW_DIR)
 set platform $env(PLATFORM_DIR)
 set_thread_count $env(FLOW_THREADS)
@@ -268,6 +269,7 @@ hold_slvt_cells 1
 repair_timing -setup -setup_margin $ghz_setup_margin -skip_vt_swap
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 hold_slvt_cells 0
+keep_spare_reach
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -3,6 +3,7 @@ source flow/back_settings.tcl
 source flow/corners.tcl
 source flow/scan_lib.tcl
 source flow/ghz/slvt.tcl
+source flow/ghz/spare_reach.tcl
 set flow_dir $env(FLOW_DIR)
 set platform $env(PLATFORM_DIR)
 set_thread_count $env(FLOW_THREADS)
@@ -178,6 +179,7 @@ set_input_delay {*}[at_mean_arrival hclk] -min [expr {-$port_hold_margin}] $fabr
 hold_slvt_cells 1
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 hold_slvt_cells 0
+keep_spare_reach
 detailed_placement
 check_placement -verbose
 

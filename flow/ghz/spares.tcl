@@ -17,6 +17,10 @@ foreach region [$block getRegions] {
   foreach box [$region getBoundaries] { lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
 }
 if {[llength $blocked] != 1} { error "the register-file box was not found" }
+
+# The tree stage drops the region, so the box is kept with the spare points for the
+# repair steps that keep control cells within their reach.
+odb::dbStringProperty_create $block regfile_box [lindex $blocked 0]
 set halo [expr {round($macro_row_halo * $dbu)}]
 set macro_count 0
 foreach inst [$block getInsts] {
@@ -80,75 +84,13 @@ foreach segment $segments {
 }
 
 # UNITS
-# Flops and macros carry their unit in their names after synthesis. A logic cell
-# belongs to the unit of the registers it feeds, so labels run back from them, each
-# cell taking the label most of its labelled loads have, one level a pass. Cells that
-# feed only ports then take the label of their drivers in the same way.
-proc name_unit {inst} {
-  if {![regexp {^([^.]+)\.} [string map {\\ ""} [$inst getName]] -> unit]} { return "" }
-  return $unit
-}
-
-proc vote {inst side} {
-  global unit_of
-  set votes {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    if {$side eq "loads" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
-    foreach other [$net getITerms] {
-      set other_name [[$other getInst] getName]
-      if {![dict exists $unit_of $other_name]} continue
-      if {$side eq "loads" ? [$other isInputSignal] : [$other isOutputSignal]} { dict incr votes [dict get $unit_of $other_name] }
-    }
-  }
-  set best ""
-  foreach unit [lsort [dict keys $votes]] {
-    if {$best eq "" || [dict get $votes $unit] > [dict get $votes $best]} { set best $unit }
-  }
-  return $best
-}
-
-proc propagate {cells side} {
-  global unit_of
-  set passes 0
-  while {[llength $cells] > 0 && $passes < 100} {
-    set found {}
-    set waiting {}
-    foreach inst $cells {
-      set unit [vote $inst $side]
-      if {$unit eq ""} {
-        lappend waiting $inst
-      } else {
-        dict set found [$inst getName] $unit
-      }
-    }
-    if {[dict size $found] == 0} break
-    set unit_of [dict merge $unit_of $found]
-    set cells $waiting
-    incr passes
-  }
-  puts "spare units: [dict size $unit_of] cells labelled after $passes passes by their $side, [llength $cells] left"
-  return $cells
-}
-
-set unit_of {}
-set unlabelled {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[string match TAPCELL* [$master getName]]} continue
-  set unit [name_unit $inst]
-  if {$unit ne "" && ([$master isBlock] || [is_flop [$master getName]])} {
-    dict set unit_of [$inst getName] $unit
-  } elseif {![$master isBlock]} {
-    lappend unlabelled $inst
-  }
-}
-set unlabelled [propagate [propagate $unlabelled loads] drivers]
+source flow/ghz/units.tcl
+label_units $block
 
 # Each tile's free area is shared among the units by their cell area in it.
 set tile_cells {}
 set flop_places {}
+set unit_flops {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $unit_of $name] || [[$inst getMaster] isBlock]} continue
@@ -159,7 +101,9 @@ foreach inst [$block getInsts] {
   set area [expr {double([$box dx]) * [$box dy]}]
   dict set tile_cells "$i,$j" $unit [expr {[dict exists $tile_cells "$i,$j" $unit] ? [dict get $tile_cells "$i,$j" $unit] + $area : $area}]
   if {[is_flop [[$inst getMaster] getName]]} {
-    lappend flop_places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [clock_root $inst]]
+    set root [clock_root $inst]
+    lappend flop_places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $root]
+    dict set unit_flops $unit $root [expr {[dict exists $unit_flops $unit $root] ? [dict get $unit_flops $unit $root] + 1 : 1}]
   }
 }
 
@@ -178,13 +122,6 @@ while {[llength $frontier] > 0} {
     }
   }
   set frontier $next
-}
-
-proc datapath_unit {unit} {
-  foreach pattern $::spare_datapath_units {
-    if {[string match $pattern $unit]} { return 1 }
-  }
-  return 0
 }
 
 # CLUSTER COUNT
@@ -342,55 +279,78 @@ foreach place $control_places {
   }
   lappend shortest $best
 }
-# Of the free tiles within reach of the farthest cell, the one that brings the most
-# cells within reach takes the next cluster. A cell that no free tile reaches, one
-# over a bank column at the west edge for instance, is only reported.
+# The free tile that brings the most cells within reach takes the next cluster, until
+# every cell is within reach. A cell that no free tile reaches, one over a bank column
+# at the west edge for instance, is only reported.
 set places [lmap point $points { lindex $point 0 }]
 set reach [expr {$spare_place_reach * $dbu}]
 set added 0
 set beyond {}
-while 1 {
-  set worst ""
-  set outside {}
-  for {set index 0} {$index < [llength $shortest]} {incr index} {
-    if {[dict exists $beyond $index] || [lindex $shortest $index] <= $reach} continue
-    lappend outside $index
-    if {$worst eq "" || [lindex $shortest $index] > [lindex $shortest $worst]} { set worst $index }
+set outside {}
+for {set index 0} {$index < [llength $shortest]} {incr index} {
+  if {[lindex $shortest $index] <= $reach} continue
+  lassign [lindex $control_places $index] cell_x cell_y
+  set reached 0
+  foreach place $places {
+    lassign $place place_x place_y
+    if {abs($place_x - $cell_x) + abs($place_y - $cell_y) <= $reach} {
+      set reached 1
+      break
+    }
   }
-  if {$worst eq ""} break
+  if {$reached} {
+    lappend outside $index
+  } else {
+    dict set beyond $index 1
+  }
+}
+while {[llength $outside] > 0} {
   set best ""
   foreach place $places {
-    if {[manhattan [lindex $control_places $worst] $place] > $reach} continue
+    lassign $place place_x place_y
     set covered 0
     foreach index $outside {
-      if {[manhattan [lindex $control_places $index] $place] <= $reach} { incr covered }
+      lassign [lindex $control_places $index] cell_x cell_y
+      if {abs($place_x - $cell_x) + abs($place_y - $cell_y) <= $reach} { incr covered }
     }
     if {$best eq "" || $covered > $best_covered} {
       set best $place
       set best_covered $covered
     }
   }
-  if {$best eq ""} {
-    dict set beyond $worst 1
-    continue
-  }
   lappend centres $best
+  lassign $best place_x place_y
   set index 0
   foreach place $control_places {
-    set distance [manhattan $place $best]
+    lassign $place cell_x cell_y
+    set distance [expr {abs($place_x - $cell_x) + abs($place_y - $cell_y)}]
     if {$distance < [lindex $shortest $index]} { lset shortest $index $distance }
     incr index
   }
+  set outside [lmap index $outside { expr {[lindex $shortest $index] > $reach ? $index : [continue]} }]
   incr added
 }
+
 puts "spare clusters: $count by area, $added more for reach, [dict size $beyond] control cells out of reach of any free tile"
 dict for {index flag} $beyond {
   puts "spare reach: control cell at [lmap value [lindex $control_places $index] { expr {$value / double($dbu)} }] um has no free tile within reach"
 }
 
-# Each cluster serves the unit with most cell area in its tile, and is clocked as most
-# flops within 10 um of it are. The cluster nearest the centre of the hclk flops takes
-# hclk in any case, so that a fix in the AHB slave finds a register on its clock.
+# Each cluster serves the unit with most cell area in its tile and is clocked as most
+# of that unit's flops are, so that a fix in the unit finds a register on its clock.
+# The cluster nearest the centre of the hclk flops serves the unit with most hclk flops
+# in any case, so that a fix in the AHB slave finds one on hclk.
+proc unit_clock {unit} {
+  global unit_flops
+  set on {clk 0 hclk 0}
+  if {[dict exists $unit_flops $unit]} {
+    dict for {root flops} [dict get $unit_flops $unit] {
+      if {[dict exists $on $root]} { dict set on $root $flops }
+    }
+  }
+  return [expr {[dict get $on hclk] > [dict get $on clk] ? "hclk" : "clk"}]
+}
+
 set clusters {}
 foreach point $centres {
   lassign $point x y
@@ -401,14 +361,14 @@ foreach point $centres {
       if {$unit eq "" || $value > [dict get $tile_cells $key $unit]} { set unit $name }
     }
   }
-  set clocks {clk 0 hclk 0}
-  foreach flop $flop_places {
-    lassign $flop flop_x flop_y root
-    if {[dict exists $clocks $root] && abs($flop_x - $x) + abs($flop_y - $y) <= 10 * $dbu} { dict incr clocks $root }
-  }
-  set clock [expr {[dict get $clocks hclk] > [dict get $clocks clk] ? "hclk" : "clk"}]
-  lappend clusters [list $unit $clock $point]
+  lappend clusters [list $unit [unit_clock $unit] $point]
 }
+set hclk_unit ""
+dict for {unit flops} $unit_flops {
+  if {[unit_clock $unit] ne "hclk"} continue
+  if {$hclk_unit eq "" || [dict get $flops hclk] > [dict get $unit_flops $hclk_unit hclk]} { set hclk_unit $unit }
+}
+if {$hclk_unit eq ""} { error "no unit has most of its flops on hclk" }
 set sum_x 0.0
 set sum_y 0.0
 set hclk_flops 0
@@ -419,7 +379,6 @@ foreach flop $flop_places {
   set sum_y [expr {$sum_y + $flop_y}]
   incr hclk_flops
 }
-if {$hclk_flops == 0} { error "no flop on hclk found" }
 set hclk_centre [list [expr {$sum_x / $hclk_flops}] [expr {$sum_y / $hclk_flops}]]
 set nearest_index 0
 for {set index 1} {$index < [llength $clusters]} {incr index} {
@@ -427,6 +386,7 @@ for {set index 1} {$index < [llength $clusters]} {incr index} {
     set nearest_index $index
   }
 }
+lset clusters $nearest_index 0 $hclk_unit
 lset clusters $nearest_index 1 hclk
 
 # PLACES
