@@ -9,13 +9,11 @@ include back.mk
 include views.mk
 include eco.mk
 include ghz.mk
-include ghz_eco.mk
 include compact.mk
 include tools/xcheck.mk
 include tools/scan.mk
-include tools/mutant_proofs.mk
 
-.PHONY: all check check-steps check-sim-steps check-flow-steps check-grade-steps model-test gen-test unit-test ucode ucode-check bench-check early regfile-report \
+.PHONY: all check check-steps check-sim-steps check-grade-steps model-test gen-test unit-test ucode ucode-check bench-check early regfile-report \
         pin-table pin-table-check check-scripts-test signoff
 
 all: place
@@ -93,14 +91,13 @@ early: $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/place.def --out build/signoff/early
 
 # The simulation steps need only the sources, and the layout steps only the flow, so CI
-# runs the lists side by side once the 1.1 sources and the libraries have been made.
-# The 1 GHz grade's layout steps are a list of their own.
-CHECK_SIM_STEPS = model-test gen-test ucode-check unit-test bench-check eco-model-test eco-unit-test eco-bench-check \
-                  compact-bench-check ghz-bench-check mask-model-test mask-unit-test mask-bench-check xcheck
-CHECK_FLOW_STEPS = place equiv early check-floorplan scan-shift compact-place compact-equiv compact-early \
-                   compact-check-floorplan
+# runs the two lists side by side once the sources and the libraries have been made.
+# Both hold the delivered level, the 1 GHz grade, and the base tests of the files that
+# its copy is made from.
+CHECK_SIM_STEPS = model-test gen-test ucode-check unit-test ghz-model-test ghz-ucode-check ghz-unit-test \
+                  ghz-bench-check ghz-xcheck
 CHECK_GRADE_STEPS = ghz-place ghz-equiv ghz-early ghz-check-floorplan ghz-check-spares
-CHECK_STEPS = $(CHECK_SIM_STEPS) $(CHECK_FLOW_STEPS) $(CHECK_GRADE_STEPS)
+CHECK_STEPS = $(CHECK_SIM_STEPS) $(CHECK_GRADE_STEPS)
 
 check: $(CHECK_STEPS)
 
@@ -110,34 +107,14 @@ check-steps:
 check-sim-steps:
 	@echo $(CHECK_SIM_STEPS)
 
-check-flow-steps:
-	@echo $(CHECK_FLOW_STEPS)
-
 check-grade-steps:
 	@echo $(CHECK_GRADE_STEPS)
 
 # WHOLE SIGN-OFF
-# From a clean checkout: the flow to GDS, the sign-off command, then the project's own
-# checks of what the command does not measure, for release 1.0, the ECO (1.1), the
-# compact derivative (2.1), the 1 GHz grade (3.1, with spare cells) and its metal-only
-# change (3.2). Each level's final DEF is first compared with its digest.
-signoff: gds
-	$(MAKE) def-digest-check
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS) --out build/signoff/p3p_ransac
-	$(MAKE) xcheck scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
-	$(MAKE) regfile-report REGFILE_DB=$(FLOW_DIR)/final.odb REGFILE_PARASITICS=build/signoff/p3p_ransac/parasitics
-	$(MAKE) clock-tree-report CLOCK_TREE_PARASITICS=build/signoff/p3p_ransac/parasitics
-	$(MAKE) port-clock-report slvt-share pin-table-check
-	$(MAKE) views
-	$(MAKE) def-digest-check DIGEST_LEVEL=1.1
-	$(MAKE) eco-signoff
-	$(MAKE) eco-register-mutants
-	$(MAKE) eco-mutant-proofs
-	$(MAKE) def-digest-check DIGEST_LEVEL=2.1
-	$(MAKE) compact-signoff
-	$(MAKE) def-digest-check DIGEST_LEVEL=3.1
+# From a clean checkout: the delivered level, the 1 GHz grade of release 3.3, through the
+# flow to GDS, its final DEF compared with its digest, the sign-off command, then the
+# project's own checks of what the command does not measure and the hand-off views.
+# Earlier releases are built from their release commits.
+signoff: ghz-gds
+	$(MAKE) def-digest-check DIGEST_LEVEL=3.3
 	$(MAKE) ghz-signoff
-	$(MAKE) def-digest-check DIGEST_LEVEL=3.2
-	$(MAKE) mask-signoff
-	$(MAKE) mask-register-mutants
-	$(MAKE) mask-mutant-proofs

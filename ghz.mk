@@ -1,14 +1,77 @@
-# 1 GHZ SPEED GRADE (RELEASE 3.1)
-# The 1.1 function in the 1.1 outline and pins at 1 GHz on clk. Its netlist is the 1.1
-# RTL synthesized again for a 1.000 ns clock with LVT cells alone. The floorplan is the
-# 1.0 script run in the grade's folder. The later stages are its own, under flow/ghz,
-# since they read both cell flavours: they place SLVT twins by slack up to the cap and
-# keep every repair step to LVT. Release 3.1 adds clusters of spare cells in the
-# placement stage. Release 3.0, without them, is built from its release commit.
+# 1 GHZ SPEED GRADE (RELEASE 3.3)
+# The 1.1 function with the interrupt mask of release 3.2 and the fixes of release 3.3,
+# in the 1.1 outline and pins at 1 GHz on clk. Its netlist is that RTL synthesized for a
+# 1.000 ns clock with LVT cells alone. The floorplan is the 1.0 script run in the grade's
+# folder. The later stages are its own, under flow/ghz, since they read both cell
+# flavours: they place SLVT twins by slack up to the cap and keep every repair step to
+# LVT, and the placement stage adds clusters of spare cells for metal-only changes.
+# Releases 3.0, 3.1 and 3.2 are built from their release commits.
 
 GHZ_DIR ?= build/ghz
 GHZ_BACK = $(GHZ_DIR)/back
 GHZ_NETLIST = $(GHZ_DIR)/synth/p3p_ransac.v
+# SOURCES
+# The 1.1 copy with the patches of release 3.2 (eco/irq_mask) and of release 3.3
+# (eco/fixes_3_3) applied on top, and the microcode generator beside them. The copy is
+# made again whenever a patch, the generator or the 1.1 copy changes.
+GHZ_SRC = $(GHZ_DIR)/src
+GHZ_PATCHES = eco/irq_mask/rtl.patch eco/irq_mask/model.patch eco/irq_mask/bench.patch \
+              eco/fixes_3_3/rtl.patch eco/fixes_3_3/ucode.patch eco/fixes_3_3/model.patch eco/fixes_3_3/bench.patch
+GHZ_RTL_FILES = $(addprefix $(GHZ_SRC)/,$(RTL_FILES))
+GHZ_STAMP = $(GHZ_SRC)/.patched
+
+.PHONY: ghz-source ghz-model-test ghz-ucode-check ghz-unit-test ghz-xcheck
+
+ghz-source: $(GHZ_STAMP)
+
+$(GHZ_STAMP): $(ECO_STAMP) $(call sums,$(GHZ_PATCHES) $(sort $(wildcard gen/*.py)))
+	rm -rf $(GHZ_SRC)
+	mkdir -p $(GHZ_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests $(GHZ_SRC)/
+	mkdir -p $(GHZ_SRC)/gen && cp gen/*.py $(GHZ_SRC)/gen/
+	for patch in $(GHZ_PATCHES); do \
+	  patch -s -d $(GHZ_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+$(GHZ_RTL_FILES): $(GHZ_STAMP) ;
+$(call sums,$(GHZ_RTL_FILES)): $(GHZ_STAMP)
+
+ghz-model-test: $(GHZ_STAMP)
+	cd $(GHZ_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+# The microcode package and counts in the copy come from eco/fixes_3_3/ucode.patch. The
+# generator runs again on a second copy without that patch, and both files must come out
+# equal to the patched ones.
+GHZ_UCODE_CHECK = $(GHZ_DIR)/ucode_check
+
+ghz-ucode-check: $(GHZ_STAMP)
+	rm -rf $(GHZ_UCODE_CHECK) && mkdir -p $(GHZ_UCODE_CHECK)
+	cp -r $(GHZ_SRC)/rtl $(GHZ_SRC)/model $(GHZ_SRC)/gen $(GHZ_UCODE_CHECK)/
+	patch -s -R -d $(GHZ_UCODE_CHECK) -p1 --no-backup-if-mismatch < eco/fixes_3_3/ucode.patch
+	cd $(GHZ_UCODE_CHECK) && $(PYTHON) gen/ucode_gen.py
+	diff $(GHZ_SRC)/rtl/p3p_ucode_pkg.sv $(GHZ_UCODE_CHECK)/rtl/p3p_ucode_pkg.sv
+	diff $(GHZ_SRC)/gen/ucode_counts.py $(GHZ_UCODE_CHECK)/gen/ucode_counts.py
+
+# The four-state simulation of the grade's RTL.
+ghz-xcheck: $(GHZ_STAMP)
+	$(MAKE) xcheck XCHECK_RTL="$(GHZ_RTL_FILES)" XCHECK_DIR=$(GHZ_CHECKS)/xcheck
+
+# The 1.1 unit folder with the unit patches of both releases on top.
+GHZ_UNIT = $(GHZ_DIR)/unit
+
+ghz-unit-test: $(GHZ_STAMP) eco/unit.patch eco/irq_mask/unit.patch eco/fixes_3_3/unit.patch
+	rm -rf $(GHZ_UNIT) && mkdir -p $(GHZ_UNIT)/tests
+	cp -r $(GHZ_SRC)/rtl $(GHZ_SRC)/tb $(GHZ_SRC)/model $(GHZ_SRC)/gen $(GHZ_UNIT)/
+	cp -r tests/unit tests/cases $(GHZ_UNIT)/tests/
+	for patch in eco/unit.patch eco/irq_mask/unit.patch eco/fixes_3_3/unit.patch; do \
+	  patch -s -d $(GHZ_UNIT) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(GHZ_UNIT) && { failed=0; \
+	  for script in run_io.sh run_ctl.sh run_dp.sh sequencer/run.sh; do bash tests/unit/$$script || failed=1; done; \
+	  LANES=2 bash tests/unit/sequencer/run.sh || failed=1; \
+	  [ $$failed -eq 0 ]; }
+
 GHZ_SDC = constraints/ghz/func.sdc
 GHZ_SHIFT_SDC = constraints/ghz/shift.sdc
 
@@ -26,7 +89,8 @@ GHZ_BACK_LIBS = $(subst _SS_,_TT_,$(GHZ_LIBS)) $(subst _SS_,_FF_,$(GHZ_LIBS))
 GHZ_ENV = FLOW_DIR=$(GHZ_DIR) BACK_DIR=$(GHZ_BACK) FLOW_NETLIST=$(GHZ_NETLIST) FLOW_SDC=$(GHZ_SDC) \
           SHIFT_SDC=$(GHZ_SHIFT_SDC) FLOW_LIBS="$(GHZ_LIBS)" FLOW_LEFS="$(GHZ_LEFS)" $(GHZ_CORNER_LIBS)
 GHZ_RUN = $(GHZ_ENV) $(PNR_RUN)
-GHZ_SCRIPTS = flow/ghz/settings.tcl flow/ghz/slvt.tcl flow/settings.tcl flow/scan_lib.tcl
+GHZ_SCRIPTS = flow/ghz/settings.tcl flow/ghz/slvt.tcl flow/ghz/units.tcl flow/ghz/spare_reach.tcl flow/settings.tcl \
+              flow/scan_lib.tcl
 
 .PHONY: ghz-libs ghz-synth ghz-floorplan ghz-place ghz-cts ghz-route ghz-final ghz-gds
 
@@ -50,7 +114,7 @@ $(call sums,$(GHZ_DIR)/route.odb): $(GHZ_DIR)/route.odb
 $(call sums,$(GHZ_DIR)/final.odb): $(GHZ_DIR)/final.odb
 
 # SYNTHESIS
-$(GHZ_NETLIST): $(call sums,$(ECO_RTL_FILES) $(GHZ_SDC) tools/synth.tcl flow/settings.tcl) $(FLOW_LIBS)
+$(GHZ_NETLIST): $(call sums,$(GHZ_RTL_FILES) $(GHZ_SDC) tools/synth.tcl flow/settings.tcl) $(FLOW_LIBS)
 	mkdir -p $(GHZ_DIR)/synth
 	$(GHZ_SYNTH_RUN) > $(GHZ_DIR)/synth/synth.log 2>&1 || (tail -20 $(GHZ_DIR)/synth/synth.log; exit 1)
 	$(GHZ_COUNT_RUN) > $(GHZ_DIR)/synth/cells.txt
@@ -105,10 +169,10 @@ ghz-check-floorplan: $(GHZ_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $(GHZ_DIR)/place.def --scandef $(GHZ_DIR)/p3p_ransac.scandef \
 	  --settings flow/ghz/settings.tcl --floorplan $(GHZ_DIR)/floorplan.def $(addprefix --lef ,$(GHZ_CELL_LEFS))
 
-# The placed netlist, SLVT twins included, against the 1.1 RTL with the hints of the
-# grade's synthesis.
+# The placed netlist, SLVT twins included, against the grade's RTL with the hints of its
+# synthesis.
 ghz-equiv: $(GHZ_DIR)/place.odb
-	$(MAKE) equiv FLOW_DIR=$(GHZ_DIR) LIB_DIR=$(LIB_DIR) FLOW_VTS="$(GHZ_VTS)" RTL_FILES="$(ECO_RTL_FILES)" \
+	$(MAKE) equiv FLOW_DIR=$(GHZ_DIR) LIB_DIR=$(LIB_DIR) FLOW_VTS="$(GHZ_VTS)" RTL_FILES="$(GHZ_RTL_FILES)" \
 	  EQUIV_HINTS=$(realpath $(GHZ_DIR))/synth/stages -o $(GHZ_DIR)/place.odb
 
 GHZ_SIGNOFF_CONFIG = signoff/p3p_ransac_1ghz.toml
@@ -120,15 +184,29 @@ ghz-early: $(GHZ_DIR)/place.odb $(GHZ_DIR)/design.json
 	signoff run $(GHZ_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D ghz=$(GHZ_DIR) --early $(GHZ_DIR)/place.def \
 	  --out build/signoff/ghz_early
 
-ghz-bench-check: $(ECO_STAMP) $(GHZ_DIR)/design.json
-	signoff run $(GHZ_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/ghz_ci
+# The bench, its coverage and its mutants on the grade's RTL, as on every landing.
+ghz-bench-check: $(GHZ_STAMP) $(GHZ_DIR)/design.json
+	signoff run $(GHZ_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ghz_ci
 
-# The grade's design description is the 1.1 one with the grade's clock and flow.
-$(GHZ_DIR)/design.json: eco/design.json
+# The grade's design description is the 1.1 one read from the grade's copy, with the
+# grade's clock and flow and the bench cases of release 3.3. The tests that the two
+# patch sets add to the bench follow an earlier test in the same run, since sign-off
+# takes at most 12 runs.
+GHZ_BENCH_THEN = ahb:irq_mask malformed:frame_gap window:irq_clear frames:exact_triple
+
+$(GHZ_DIR)/design.json: $(call sums,eco/design.json ghz.mk $(wildcard tests/cases/bench_3_3/*.hex))
 	mkdir -p $(@D)
 	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d = json.loads(json.dumps(d).replace("$(ECO_SRC)/", "$(GHZ_SRC)/")); \
+	  assert all(f.startswith("$(GHZ_SRC)/") for f in d["files"] + d["bench"]["files"]); \
 	  d["clocks"][0].update(period_ns=1.0, target_ns=1.0); d["flow"] = {"config": "ghz.mk", "sdc": ["$(GHZ_SDC)"]}; \
-	  assert d["clocks"][0]["port"] == "clk"; json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
+	  d["bench"]["data"].append("tests/cases/bench_3_3/*.hex"); \
+	  assert d["clocks"][0]["port"] == "clk"; then = dict(pair.split(":") for pair in sys.argv[3:]); \
+	  runs = d["bench"]["plusargs"]; assert set(then) <= {run[len("+test="):] for run in runs}; \
+	  d["bench"]["plusargs"] = [run + "".join(" +then=" + test for test in then.get(run[len("+test="):], "").split(",") if test) \
+	                            for run in runs]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' eco/design.json $@ $(GHZ_BENCH_THEN)
 
 # SLVT SHARE BY STAGE
 # The project's own count on the placed, tree-stage and final layouts.
@@ -198,8 +276,7 @@ ghz-checks: $(GHZ_DIR)/final.odb
 	  WORST_PATHS_REPORT=$(GHZ_CHECKS)/worst_paths.txt $(GHZ_AS_FLOW)
 	$(MAKE) ghz-picture ghz-slvt-picture ghz-spare-picture
 	$(MAKE) ghz-sram-hold
-	$(PYTHON) scripts/eco_compare.py --new-layout $(ECO_SIGNOFF_DIR) $(GHZ_SIGNOFF_DIR) > $(GHZ_CHECKS)/compare.rst; \
-	  status=$$?; cat $(GHZ_CHECKS)/compare.rst; exit $$status
+	$(MAKE) ghz-xcheck
 
 ghz-views: $(GHZ_DIR)/final.odb
 	$(MAKE) views $(GHZ_AS_FLOW) VIEWS_SIGNOFF=$(GHZ_SIGNOFF_DIR) REGFILE_REPORT=$(GHZ_CHECKS)/regfile_report.txt
@@ -313,7 +390,7 @@ CYCLE_TRACE_DIR ?= build/cycle_trace
 CYCLE_TRACE_CPUS ?= 12-14
 
 .PHONY: ghz-cycle-trace
-ghz-cycle-trace: $(ECO_STAMP) $(GHZ_DIR)/design.json
+ghz-cycle-trace: $(ECO_STAMP) $(GHZ_STAMP) $(GHZ_DIR)/design.json
 	CYCLE_TRACE_SIMULATE="$(CYCLE_TRACE_SIMULATE)" taskset -c $(CYCLE_TRACE_CPUS) \
 	  scripts/cycle_trace/run.sh $(CYCLE_TRACE_DIR)/eco eco/design.json
 	CYCLE_TRACE_SIMULATE="$(CYCLE_TRACE_SIMULATE)" taskset -c $(CYCLE_TRACE_CPUS) \

@@ -1,6 +1,6 @@
 include = "signoff/p3p_ransac_1ghz.limits.toml"
 name = "p3p_ransac_1ghz"
-design = "build/ghz/design.json"     # the 1.1 description with the grade's clock, made by make
+design = "build/ghz/design.json"     # the grade's description, made by make
 patience = 3
 
 [vars]
