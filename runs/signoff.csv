@@ -16,23 +16,23 @@ p3p_ransac,setup_slack_ns,0.06688
 p3p_ransac,synth_cells,42877
 p3p_ransac,timed_endpoints,29024
 p3p_ransac,wire_length_um,477274
-p3p_ransac_1ghz,bench_cycles,217796
-p3p_ransac_1ghz,bench_job_cycles,29838
+p3p_ransac_1ghz,bench_cycles,223224
+p3p_ransac_1ghz,bench_job_cycles,30703
 p3p_ransac_1ghz,bench_pose_overhead_cycles,94
 p3p_ransac_1ghz,bench_score_cycles_per_point,5
-p3p_ransac_1ghz,cell_area_um2,6943.03
+p3p_ransac_1ghz,cell_area_um2,7044.81
 p3p_ransac_1ghz,core_area_um2,27627.1
 p3p_ransac_1ghz,die_area_um2,28355.9
 p3p_ransac_1ghz,excepted_endpoints,340
 p3p_ransac_1ghz,exceptions,14
-p3p_ransac_1ghz,hold_slack_ns,0.008773
+p3p_ransac_1ghz,hold_slack_ns,0.008786
 p3p_ransac_1ghz,max_delays_ns,1
 p3p_ransac_1ghz,period_ns,1
-p3p_ransac_1ghz,power_mw,66.1914
-p3p_ransac_1ghz,setup_slack_ns,0.066786
-p3p_ransac_1ghz,synth_cells,43192
-p3p_ransac_1ghz,timed_endpoints,29303
-p3p_ransac_1ghz,wire_length_um,468554
+p3p_ransac_1ghz,power_mw,66.0875
+p3p_ransac_1ghz,setup_slack_ns,0.066085
+p3p_ransac_1ghz,synth_cells,42993
+p3p_ransac_1ghz,timed_endpoints,29333
+p3p_ransac_1ghz,wire_length_um,491645
 p3p_ransac_1ghz_eco,bench_cycles,217796
 p3p_ransac_1ghz_eco,bench_job_cycles,29838
 p3p_ransac_1ghz_eco,bench_pose_overhead_cycles,94
