@@ -50,8 +50,8 @@ proc output_cells {inst} {
 
 set moved_results 0
 foreach inst [$block getInsts] {
-  if {![regexp $result_registers [$inst getName]]} continue
-  regexp $result_registers [$inst getName] -> port_name
+  if {![regexp $result_registers [$inst getName] -> port_name] &&
+      ![regexp $result_flags [$inst getName] -> port_name]} continue
   set pin_box [[$block findBTerm [string map {\\ ""} $port_name]] getBBox]
   set x [expr {[$pin_box xMin] - [[$inst getMaster] getWidth]}]
   foreach cell [list $inst {*}[output_cells $inst]] {
@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
   }
   incr moved_results
 }
-if {$moved_results != 68} { error "$moved_results result registers found, 68 expected" }
+if {$moved_results != 69} { error "$moved_results result registers found, 69 expected" }
 puts "result registers moved: $moved_results"
 
 # PORT BUFFERS

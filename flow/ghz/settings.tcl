@@ -32,7 +32,10 @@ set scan_link_buffer BUFx2_ASAP7_75t_L
 set sram_lead_margin 0               ;# ps at ff over each SRAM's floor before a root delay goes in
 set root_delay_buffer BUFx4_ASAP7_75t_L
 set root_delay_limit 3
-set result_registers {^u_pose_emit\.(pose_tdata\\?\[\d+\\?\]|pose_tvalid|pose_tlast|pose_tuser|irq)\$}
+# The interrupt's port register is irq_port. The pending flag irq, which feeds it and
+# reads pose_tready, goes beside the pin as well.
+set result_registers {^u_pose_emit\.(pose_tdata\\?\[\d+\\?\]|pose_tvalid|pose_tlast|pose_tuser|irq(?=_port))(?:_port)?\$}
+set result_flags {^u_pose_emit\.(irq)\$}
 
 # TIMING REPAIR
 # The layout tool's timer reads 3 to 5 ps under sign-off at SS, so the tree stage
