@@ -20,19 +20,19 @@ p3p_ransac_1ghz,bench_cycles,223224
 p3p_ransac_1ghz,bench_job_cycles,30703
 p3p_ransac_1ghz,bench_pose_overhead_cycles,94
 p3p_ransac_1ghz,bench_score_cycles_per_point,5
-p3p_ransac_1ghz,cell_area_um2,7044.81
+p3p_ransac_1ghz,cell_area_um2,7042.93
 p3p_ransac_1ghz,core_area_um2,27627.1
 p3p_ransac_1ghz,die_area_um2,28355.9
 p3p_ransac_1ghz,excepted_endpoints,340
 p3p_ransac_1ghz,exceptions,14
-p3p_ransac_1ghz,hold_slack_ns,0.008786
+p3p_ransac_1ghz,hold_slack_ns,0.008365
 p3p_ransac_1ghz,max_delays_ns,1
 p3p_ransac_1ghz,period_ns,1
-p3p_ransac_1ghz,power_mw,66.0875
-p3p_ransac_1ghz,setup_slack_ns,0.066085
+p3p_ransac_1ghz,power_mw,66.0671
+p3p_ransac_1ghz,setup_slack_ns,0.054715
 p3p_ransac_1ghz,synth_cells,42993
 p3p_ransac_1ghz,timed_endpoints,29333
-p3p_ransac_1ghz,wire_length_um,491645
+p3p_ransac_1ghz,wire_length_um,492717
 p3p_ransac_1ghz_eco,bench_cycles,217796
 p3p_ransac_1ghz_eco,bench_job_cycles,29838
 p3p_ransac_1ghz_eco,bench_pose_overhead_cycles,94
