@@ -40,20 +40,20 @@ check-views:
 	$(VIEWS_CHECK)
 
 # LAYOUT, ABSTRACT AND NETLISTS
-$(VIEWS_DIR)/p3p_ransac.gds: $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/p3p_ransac.gds: $(call sums,$(FLOW_DIR)/final.gds)
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(FLOW_DIR)/final.gds $@
 
 $(FLOW_DIR)/p3p_ransac.scandef: $(FLOW_DIR)/place.odb ;
 
-$(VIEWS_DIR)/p3p_ransac.scandef: $(FLOW_DIR)/p3p_ransac.scandef
+$(VIEWS_DIR)/p3p_ransac.scandef: $(call sums,$(FLOW_DIR)/p3p_ransac.scandef)
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(FLOW_DIR)/p3p_ransac.scandef $@
 
 VIEWS_SCRIPT ?= flow/views.tcl
 
 $(VIEWS_DIR)/p3p_ransac.lef $(VIEWS_DIR)/p3p_ransac.v $(VIEWS_DIR)/p3p_ransac.pg.v &: \
-    $(FLOW_DIR)/final.odb $(VIEWS_SCRIPTS) $(call sums,$(VIEWS_SCRIPT))
+    $(call sums,$(FLOW_DIR)/final.odb) $(VIEWS_SCRIPTS) $(call sums,$(VIEWS_SCRIPT))
 	mkdir -p $(VIEWS_DIR)
 	VIEWS_DIR=$(VIEWS_DIR) BACK_CORNERS=ss $(PNR_RUN) $(VIEWS_SCRIPT) > $(VIEWS_DIR)/views.log 2>&1 || \
 	  (tail -20 $(VIEWS_DIR)/views.log; exit 1)
@@ -94,12 +94,12 @@ views_arrival = mkdir -p $(@D) && \
   BACK_CORNERS=$* ARRIVAL_SDC=$(1) ARRIVAL_SPEF=$(VIEWS_DIR)/spef/p3p_ransac_$*.spef ARRIVAL_TABLE=$@ \
     $(PNR_RUN) flow/views_arrival.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
 
-$(VIEWS_ARRIVAL_DIR)/func_%.tsv: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/spef/p3p_ransac_%.spef \
+$(VIEWS_ARRIVAL_DIR)/func_%.tsv: $(call sums,$(FLOW_DIR)/final.odb) $(VIEWS_DIR)/spef/p3p_ransac_%.spef \
     $(call sums,$(FLOW_SDC)) $(VIEWS_ARRIVAL_SCRIPTS)
 	$(call views_arrival,$(FLOW_SDC))
 	$(PNR_LOG_CHECK) $(@:.tsv=.log)
 
-$(VIEWS_ARRIVAL_DIR)/shift_%.tsv: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/spef/p3p_ransac_%.spef \
+$(VIEWS_ARRIVAL_DIR)/shift_%.tsv: $(call sums,$(FLOW_DIR)/final.odb) $(VIEWS_DIR)/spef/p3p_ransac_%.spef \
     $(call sums,$(SHIFT_SDC)) $(VIEWS_ARRIVAL_SCRIPTS)
 	$(call views_arrival,$(SHIFT_SDC))
 	$(PNR_LOG_CHECK) $(@:.tsv=.log)
@@ -162,7 +162,7 @@ $(VIEWS_DIR)/spef/p3p_ransac_$(1).spef: $(VIEWS_SIGNOFF)/parasitics/$(call corne
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call corner_parasitics,$(corner))))
 
-$(VIEWS_DIR)/lib/p3p_ransac_%.lib: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/spef/p3p_ransac_%.spef $(VIEWS_SDC) \
+$(VIEWS_DIR)/lib/p3p_ransac_%.lib: $(call sums,$(FLOW_DIR)/final.odb) $(VIEWS_DIR)/spef/p3p_ransac_%.spef $(VIEWS_SDC) \
     $(VIEWS_SCRIPTS) $(call sums,flow/views_corner.tcl) $(CORNER_LIBS_SS) $(BACK_LIBS)
 	mkdir -p $(@D)
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) BACK_CORNERS=$* $(PNR_RUN) flow/views_corner.tcl \
@@ -176,7 +176,7 @@ $(VIEWS_DIR)/lib/p3p_ransac_%.lib: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/spef/p3p_r
 VIEWS_CHECK_INPUTS = $(VIEWS_CHECK_DIR)/abstract.log \
                      $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/boundary_$(corner).tsv)
 
-$(VIEWS_CHECK_DIR)/boundary_%.tsv: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/spef/p3p_ransac_%.spef $(VIEWS_SDC) \
+$(VIEWS_CHECK_DIR)/boundary_%.tsv: $(call sums,$(FLOW_DIR)/final.odb) $(VIEWS_DIR)/spef/p3p_ransac_%.spef $(VIEWS_SDC) \
     $(VIEWS_SCRIPTS) $(call sums,scripts/boundary_timing.tcl) $(CORNER_LIBS_SS) $(BACK_LIBS)
 	mkdir -p $(@D)
 	BACK_CORNERS=$* BOUNDARY_SPEF=$(VIEWS_DIR)/spef/p3p_ransac_$*.spef BOUNDARY_SDC=$(VIEWS_SDC) BOUNDARY_REPORT=$@ \
