@@ -134,7 +134,9 @@ Error  Meaning                                          Stop   Meaning
 =====  ===============================================  =====  ========================================
 
 IRQ bit 0 is set in the cycle after the handshake of beat 6 and stays set
-until a 1 is written to it. ITER_COUNT, BEST_INLIERS and FRAME_SIZE take the
+until a 1 is written to it. The write clears it at the edge after the one at
+which the core applies the write, unless a completion is taken at either of
+those two edges, which keeps bit 0 set. ITER_COUNT, BEST_INLIERS and FRAME_SIZE take the
 packet's counts two ``clk`` edges after IRQ bit 0 sets, so a read that starts
 after IRQ bit 0 has been read as 1, or after ``irq`` has risen, sees them.
 
@@ -459,12 +461,9 @@ Requests that meet
        this frame, and one applied at it or later to the next frame.
    * - configuration write during a job
      - applies to the next frame
-   * - write of 1 to IRQ whose clear meets a completion, at the edge after
-       the one that applies the write
+   * - write of 1 to IRQ applied at the edge of a completion or at the edge
+       before it
      - IRQ bit 0 stays set, so that completion is not lost
-   * - write of 1 to IRQ applied at the edge of a completion
-     - bit 0 sets at that edge and the clear takes it at the next one, so
-       that completion is lost, as in releases 1.1 to 3.1
    * - CTRL write that sets IRQ_MASK, applied at the edge of a completion
      - IRQ bit 0 sets and ``irq`` stays low. CTRL reads IRQ_MASK as 1 and
        ``irq`` is never high with it.
