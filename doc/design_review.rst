@@ -741,3 +741,52 @@ sign-off.
        moves by more than 5 ps is traced.
      - r30: sign-off in every mode and corner; the table of ends that moved
        against 3.1 (``make mask-moves``)
+
+Faults of release 3.2, mended in 3.3
+====================================
+
+Three faults of the delivered 3.2 design were found after its release, each
+with a failing case at the ports. Release 3.3 mends them in the RTL and the
+reference model and lays the grade out again, since the solve's change
+reaches the microcode ROM. Run r33 holds the runs of the layout and r34 its
+release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 25 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - minor
+     - A frame cut by a tuser beat that also carries tlast: the kept beat is
+       a one-beat frame, and ``match_tready`` rose for one cycle as the
+       ingest left RELEASE, taking the first beat of the next frame before
+       the one-beat frame's packet.
+     - ``match_ingest`` closes ``match_tready`` for a kept last beat that
+       is not consumed.
+     - the bench's ``frame_gap`` run (three beat shapes, HOLD 0 and 1, a
+       per-edge check of ``match_tready``); the ingest's unit bench
+   * - F2
+     - minor
+     - A write of 1 to IRQ applied at the edge that takes beat 6: bit 0 set
+       at that edge and the registered clear took it at the next, so the
+       completion was never signalled.
+     - ``pose_emit`` drops the clear in the cycle after a completion edge,
+       and the ``irq`` port register follows the same next value.
+     - the bench's ``irq_clear`` run (the completion from two edges before
+       to three after the apply edge, IRQ_MASK 0 and 1); the unit benches
+       of the interrupt and the pose emitter; the IRQ model's tests
+   * - F3
+     - minor
+     - About 1 in 300 exact, well-conditioned triples gave four NaN
+       candidates: the line directions, of seventh degree in the
+       unnormalized eigenvectors, overflowed when squared.
+     - Each eigenvector is scaled by an exact power of two, so no other
+       result changes; the microcode is generated again.
+     - the bench's ``exact_triple`` run; the model's range tests (the
+       failing triple and 2,000 seeded triples); the sequencer's seventh
+       job

@@ -656,3 +656,38 @@ both inverters and one flop). The other 57 clusters are whole, and clusters
 (cluster 54). The spare map of 3.2 (``build/ghz_eco/views/p3p_ransac_spares.tsv``)
 marks each used spare with its function. The used flops stay on their chains,
 so the scan definition is 3.1's.
+
+Release 3.3, three mends
+========================
+
+Release 3.3 is the 1 GHz grade laid out again from RTL with three mends of
+3.2 (the release note lists them). The level, limits, clocks, modes, port
+budgets, outline, pins and abstract are those of 3.1 and 3.2: ``make
+ghz-lef-check`` holds the abstract to the committed 1.1 table. At the ports
+and registers only two cases change, and both now follow the interface
+specification: ``match_tready`` stays low after a kept tuser+tlast beat until
+that frame's packet has been taken, and a write of 1 to IRQ applied at the
+edge of a completion keeps IRQ bit 0 set. The job's cycle count grows by 59
+cycles an iteration, since the solve is longer.
+
+The netlist, placement and both clock trees are new, so the timing models
+move against 3.0's (``make ghz-boundary-3-0``, 3.3 less 3.0, run r34; 145
+port figures move by more than 10 ps):
+
+======  =============================  ==========================================
+Corner  Arc                            Change, ps
+======  =============================  ==========================================
+SS      pose outputs and ``irq``       -50 to +46
+SS      ``pose_tready`` setup, hold    setup -31 to -29, hold +30 to +45
+SS      match inputs setup             -18 to +9
+SS      match inputs hold              -2 to +19
+SS      AHB outputs                    +5 to +23
+SS      AHB inputs                     setup -24 to +38, hold -19 to +10
+======  =============================  ==========================================
+
+The ``clk`` registers' mean insertion is 284.3 ps at SS (3.1: 249.4 ps). The
+moves were not traced port by port. Every port budget is met with room
+(match +90.3 ps, pose +150.1 ps, AHB +841.3 ps setup at SS). The spare map
+(``build/ghz/views/p3p_ransac_spares.tsv``) lists 65 whole clusters; a fix is
+made as for 3.1 (section Metal-only changes), with every control cell within
+18.31 um of a full cluster.

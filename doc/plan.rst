@@ -164,7 +164,11 @@ solver spills register pairs to rows 0x60 to 0x6F. The solve holds up to 70
 live values, more than the registers and those 16 rows take, so it also
 spills to the candidate rows 0x40 to 0x57 before it writes its candidates
 there. The generator proves that each candidate is the last write to its
-row. The solve takes 1,427 cycles with three lanes and 1,432 with two.
+row. Each eigenvector of the degenerate conic is scaled by a power of two to a
+largest component between 0.5 and 1 before the lines are formed, since the
+line directions are of seventh degree in it and their squares would leave the
+FP32 range. The scale is exact, so no other result changes. The solve takes
+1,486 cycles with three lanes and 1,491 with two.
 
 Scoring is a modulo schedule with an initiation interval of 5 cycles for
 three lanes (8 for two). Per point and pose it issues 15 FMA operations and
@@ -677,19 +681,19 @@ on its extraction). Sign-off read ``clk`` setup at -109.1 ps at SS, 814 of
 14,425 ends failing and 33.2 ns of TNS. Hold at FF stayed at +8.4 ps and the
 register skew at 30.6 ps, since neither depends on the period.
 
-==========================  =====  ========  =====  ========  ======
-Group (project's trace)     Ends   WNS, ps   Depth  Delay, ps Wire
-==========================  =====  ========  =====  ========  ======
-FMA lanes                   637    -112.0    26     1,055.8   0.5%
-sampler multiply-high       39     -94.8     22     1,013.9   1.2%
-SPRT loop                   2      -76.4     24     1,016.7   1.4%
-divider                     72     -71.6     28     1,002.1   1.1%
-compare unit                1      -70.2     26     1,005.5   1.1%
-match slice                 15     -44.8     12     414.2     7.8%
-register-file enables       6      -19.3     17     848.4     3.4%
-register-file reads         5      -11.9     13     938.2     5.9%
-others                      56     -75.1     26     988.1     0.5%
-==========================  =====  ========  =====  ========  ======
+==========================  =====  ========  =====  =========  ======
+Group (project's trace)     Ends   WNS, ps   Depth  Delay, ps  Wire
+==========================  =====  ========  =====  =========  ======
+FMA lanes                   637    -112.0    26     1,055.8    0.5%
+sampler multiply-high       39     -94.8     22     1,013.9    1.2%
+SPRT loop                   2      -76.4     24     1,016.7    1.4%
+divider                     72     -71.6     28     1,002.1    1.1%
+compare unit                1      -70.2     26     1,005.5    1.1%
+match slice                 15     -44.8     12     414.2      7.8%
+register-file enables       6      -19.3     17     848.4      3.4%
+register-file reads         5      -11.9     13     938.2      5.9%
+others                      56     -75.1     26     988.1      0.5%
+==========================  =====  ========  =====  =========  ======
 
 Every group is bound by its cells, with under 8% of the delay in wire. The
 fan-in cones of the 833 failing ends hold 18,008 of the 47,753 placed cells,
@@ -1048,6 +1052,43 @@ Targets of 3.2
   5 ps explained; the abstract equal to the 1.1 table.
 - Scan shift through every chain with 3.1's lengths and order; no control
   output unknown after reset in the four-state simulation, ``irq`` included.
+
+Release 3.3
+===========
+
+Release 3.3 is the 1 GHz grade laid out again from RTL with three mends, as a
+new base-layer release. A tuser beat that ends a frame and is kept as a
+one-beat frame no longer lets ``match_tready`` rise before that frame's
+packet. A write of 1 to IRQ applied at the edge of a completion no longer
+clears it. The solve scales its eigenvectors, as described above, and no
+longer gives NaN candidates for exact, well-conditioned triples away from a
+double root.
+
+The patches are in ``eco/fixes_3_3`` and are applied after the 1.1 and 3.2
+patches to a copy. ``match_ingest`` closes ``match_tready`` for a kept last
+beat that is not consumed. ``pose_emit`` drops the registered clear in the
+``packet_done`` cycle, which is the cycle after a completion edge, and the
+``irq`` port register follows the same next value. Neither adds a flop. The
+microcode package and its counts are the generator's output from the mended
+model (``eco/fixes_3_3/ucode.patch``).
+
+The layout runs the grade's stages of 3.1 on the new netlist. Timing repair
+at the tree stage put buffers on control nets that cross the register-file
+box, out of reach of every spare. The tree, routing and repair stages
+therefore move each control cell that repair leaves beyond the placing reach
+back within it (``flow/ghz/spare_reach.tcl``): a cell in the box goes to a
+point just outside it within the span of its nets' pins, and a cell outside
+moves toward its nearest cluster. A cluster is clocked as its unit's flops
+are.
+
+Targets of 3.3
+--------------
+
+- 3.1's timing, power, register-file, SLVT, scan and spare targets, each
+  measured on the new layout, with the abstract equal to the 1.1 table.
+- The bench's runs of 3.2 and the three new tests pass, and every bench
+  figure equals 3.2's but the cycle counts of a job and of the workload,
+  since the solve is 59 cycles longer.
 
 Targets
 =======

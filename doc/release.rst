@@ -2,6 +2,61 @@
 p3p_ransac releases
 ==========================
 
+Release 3.3
+===========
+
+Release 3.3 is the 1 GHz grade laid out again from RTL (level
+``p3p_ransac_1ghz``) with three mends of 3.2:
+
+- A tuser beat that ends a frame and also carries tlast is kept as a one-beat
+  frame. ``match_tready`` rose for one cycle before that frame's packet and
+  took the first beat of the frame behind it. It now stays low until the
+  packet's last beat has been accepted, as the interface specification says.
+- A write of 1 to IRQ applied at the edge of a completion cleared that
+  completion at the next edge, so neither IRQ bit 0 nor ``irq`` showed it.
+  A completion taken at the apply edge or the edge after it now keeps bit 0
+  set.
+- The solve gave four NaN candidates for about 1 in 300 exact,
+  well-conditioned triples, since the line directions, of seventh degree in
+  the unnormalized eigenvectors, overflowed when squared. Each eigenvector is
+  now scaled by an exact power of two. Results keep their bits wherever the
+  old solve stayed in range, and the solve is 59 cycles longer (1,486 with
+  three lanes, 1,491 with two).
+
+The patches are in ``eco/fixes_3_3`` and apply after those of 1.1 and 3.2.
+Since the microcode ROM changes, the grade's stages run again on the new
+netlist: spares, outline, pins, clocks, modes, limits and port budgets are
+those of 3.1, and the abstract equals the 1.1 table. The stages now keep
+every control cell that timing repair moves within reach of a spare cluster,
+clock each cluster as its unit, and place the interrupt's port register
+``irq_port`` beside its pin.
+
+Against 3.2 (run r33 against r30): setup +54.7 ps at SS (+66.8), hold +8.4 ps
+at FF (+8.8), register skew 21.1 ps (17.1), power 66.07 mW (66.19), static
+drop 1.29% (1.29%), one SLVT cell (none), 49,336 placed cells (48,418), 65
+spare clusters (59), register file +113.8 ps read and +86.4 ps enable setup
+(+125.8 and +118.7). The workload takes 223,224 cycles (217,796) and a job
+30,703 (29,838), since the solve is longer; the other bench figures are
+3.2's.
+
+Release 3.3's design and flow files are those of commit ``151929a``. Run r33
+on the session's build wrote its record (``runs/r33_fixes_3_3.rst``), and the
+release run r34, from a fresh clone of ``151929a``, gave SIGNOFF PASS with the
+release bars, the DEF digest and record compared, and every own check and
+views check passed (``runs/r34_release.rst``). Earlier releases are built
+from their release commits: ``5ac60db`` holds the files of 1.0 to 3.2.
+
+For the integrator
+------------------
+
+- The footprint, abstract, pins, limits and port budgets are 3.1's and
+  3.2's. The netlist, the placement and both clock trees are new, so the
+  timing models move at every port (integration notes, Release 3.3).
+- IRQ, ``irq`` and ``match_tready`` behave as the interface specification
+  says in the two cases above. Nothing else at the ports or registers
+  changes.
+- The spare map of 3.3 lists 65 whole clusters.
+
 Release 3.2
 ===========
 
