@@ -36,3 +36,8 @@ r30a,uncommitted flow before 74d66c7 (session build),3.2 attempt A: change and d
 r30,4ac3217 with the bench fix of baec258 (session build; record in baec258),3.2 attempt B: signoff (whole; --record),66.8,0,765.7,8.8 (FF),detailed route clean,0,6943.0,48418,"other wires fixed while routing: 24 nets rerouted, 0 cells added, removed, moved or resized; 28 groups pass, gatesim failed on a bench flaw (flush after a core reset), fixed in baec258 and passing alone; own proof equivalent; pose setup +118.8 ps (3.1: +150.4); power 66.19 mW; 614 functional ends moved by over 5 ps, all traced"
 r31,7398977 (3.2 part at 4bc0065),"signoff (whole; all records compared; 2.1, 3.1 and 3.2 --release)",66.8,0,765.7,8.8 (FF),3.2: as r30 (final DEF equal to its digest),0,6943.0,48418,"release 3.2 from a fresh clone: SIGNOFF PASS on 1.0 (29), ECO (30), register-block configuration (30), 2.1 (29), 3.1 (29); 3.2 stopped on a make target that did not build the 3.2 sources in a clean tree, fixed in 4bc0065 and pulled into the clone, then SIGNOFF PASS on p3p_ransac_1ghz_eco (30, release bars); every digest and record compared; own checks and views pass; CI 28 passed"
 r32,5ac60db,"signoff (whole, in one piece; all records compared; 2.1, 3.1 and 3.2 --release)",66.8,0,765.7,8.8 (FF),3.2: as r30 (final DEF equal to its digest),0,6943.0,48418,"release 3.2 from a fresh clone in one run (03:25 to 06:26, exit 0): SIGNOFF PASS on 1.0 (29), ECO (30), register-block configuration (30), 2.1 (29), 3.1 (29) and p3p_ransac_1ghz_eco (30); every digest and record compared; own checks and views pass; CI 28 passed; script tests 110 cases pass"
+r33a,3485397 with the grade's source plumbing (second clone; 3.2 RTL),3.2 RTL through 3.1's flow: signoff (whole) and own checks,44.0,0,,9.5 (FF),detailed route clean,0,6991.1,,"dry run: 28 groups pass, record fails on setup and wire; spare check fails: 26 control cells over 20 um (repair buffers in the register-file box), 2 clusters on the other clock than their unit's"
+r33b,e6e2fa1 sources with 3.1's flow (session build),3.3 attempt A: signoff (whole) and own checks,64.0,0,,9.5 (FF),detailed route clean,0,7034.8,,"SIGNOFF FAIL on the record alone (new netlist; job cycles 30,703); spare check fails: 12 control cells over 20 um (up to 37.99 um, in the register-file box), 2 clusters on the wrong clock"
+r33c,f524ed1 (session build; record in 8b8617c),3.3 attempt B: signoff (whole; --record) and own checks,66.1,0,757.6,8.8 (FF),detailed route clean,0,7044.8,49320,"spare reach step and unit clocks: 12 cells moved, reach 18.31 um; SIGNOFF PASS (28); own checks and views pass; irq 139 ps later than 3.0 (irq_port away from its pin)"
+r33,f37eb7d (session build; record in 151929a),3.3 attempt C: signoff (whole; --record) and own checks,54.7,0,759.2,8.4 (FF),detailed route clean,0,7042.9,49336,"irq_port and the flag beside the irq pin; SIGNOFF PASS (28); own checks pass; views passed after the views were made to follow the layout's content (bbae5ed)"
+r34,151929a,"signoff (whole, in one piece; record compared; --release)",54.7,0,759.2,8.4 (FF),3.3: as r33 (final DEF equal to its digest),0,7042.9,49336,"release 3.3 from a fresh clone (15:39 to 16:15, exit 0): SIGNOFF PASS on p3p_ransac_1ghz (29, release bars); own checks and views pass; 6 mutant survivors noted"
