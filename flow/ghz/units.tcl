@@ -39,7 +39,7 @@ proc unit_driver {net} {
   return ""
 }
 
-proc unlabelled_cells {block} {
+proc excluded_cells {block} {
   global spare_prefix
   set excluded {}
 
@@ -119,7 +119,7 @@ proc unit_vote {name neighbours} {
 proc label_units {block} {
   global unit_of
   set unit_of {}
-  set excluded [unlabelled_cells $block]
+  set excluded [excluded_cells $block]
   set flat {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
