@@ -15,7 +15,6 @@ proc keep_spare_reach {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {$spare_place_reach * $dbu}]
-  set margin [expr {round(0.5 * $dbu)}]
   set step [expr {round(0.54 * $dbu)}]
 
   set box [odb::dbStringProperty_find $block regfile_box]
