@@ -34,8 +34,8 @@ Beside it
 - CI (``.ci/run`` in a fresh clone of ``8b8617c``, empty HOME, cores 8 to 14,
   before the release run): 14 passed, 0 failed, in 616 s. ``8b8617c`` holds
   the layout of r33c; the steps after it change the grade's flow settings
-  (``f37eb7d``) and records, and CI was run again on the final commit (see the
-  README).
+  (``f37eb7d``) and records. CI on ``1a3447f``, after the run's records and
+  documents: 14 passed, 0 failed, in 819 s.
 - After the run, ``bbae5ed`` made the views depend on the layout's content.
   It changes nothing in a clean build such as this one; it was run on the
   session's build, where it made the stale views of r33c again.

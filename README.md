@@ -18,8 +18,10 @@ the north-east. Its 65 spare clusters are shown in [doc/spares_3_3.png](doc/spar
 
 ## Status
 
-The delivered macro is release **3.3** (design and flow files of commit `151929a`, with
-the make fix `bbae5ed`, which changes nothing in a clean build):
+The delivered macro is release **3.3** (design and flow files of commit `151929a`; the
+later commits `bbae5ed`, a make fix of the views, and `320a86c` and `6c7ce18`, which tidy
+two flow scripts, change nothing in a clean build, and the grade rebuilt with them gives
+the same final DEF digest):
 the 1 GHz grade laid out again from RTL with three mends of 3.2. A tuser beat that ends a
 frame and is kept as a one-beat frame no longer lets `match_tready` rise before that
 frame's packet, a write of 1 to IRQ applied at the edge of a completion no longer loses
@@ -32,7 +34,8 @@ The release run r34, `make signoff` from a fresh clone of `151929a` with the rel
 bars, gave **SIGNOFF PASS** on `p3p_ransac_1ghz` with its DEF digest and record compared,
 and every own check and views check passed ([runs/r34_release.rst](runs/r34_release.rst)).
 The runs that led to the layout, r33a to r33, are in
-[runs/r33_fixes_3_3.rst](runs/r33_fixes_3_3.rst).
+[runs/r33_fixes_3_3.rst](runs/r33_fixes_3_3.rst). CI (`.ci/run` in a fresh clone with an
+empty HOME) passed 14 of 14 steps on `8b8617c` (616 s) and on `1a3447f` (819 s).
 
 Earlier releases are built from their release commits: `5ac60db` holds the make files,
 patches, scripts and configurations of 1.0, 1.1, 2.1, 3.1 and 3.2, which stay in the tree
