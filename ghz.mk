@@ -204,7 +204,7 @@ $(GHZ_DIR)/design.json: $(call sums,eco/design.json ghz.mk $(wildcard tests/case
 	  d["bench"]["data"].append("tests/cases/bench_3_3/*.hex"); \
 	  assert d["clocks"][0]["port"] == "clk"; then = dict(pair.split(":") for pair in sys.argv[3:]); \
 	  runs = d["bench"]["plusargs"]; assert set(then) <= {run[len("+test="):] for run in runs}; \
-	  d["bench"]["plusargs"] = [run + "".join(" +then=" + test for test in then.get(run[len("+test="):], "").split(",") if test) \
+	  d["bench"]["plusargs"] = [run + (" +then=" + then[run[len("+test="):]] if run[len("+test="):] in then else "") \
 	                            for run in runs]; \
 	  json.dump(d, open(sys.argv[2], "w"), indent=2)' eco/design.json $@ $(GHZ_BENCH_THEN)
 
