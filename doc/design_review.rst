@@ -181,8 +181,10 @@ the schedule generator and sign-off checks. None of them has run yet.
      - With the RAM's owner decided per cycle, a table write that starts just
        before the frame completes is cut between its read and its write. Half
        the row is lost while the response is OKAY.
-     - Ownership is decided when an access starts. An access that started
-       finishes, and the sequencer takes the RAM after it.
+     - Ownership is decided at the edge at which the core applies an access
+       (interface specification, Requests that meet). An access applied
+       before the claim finishes, read-modify-write included, and the
+       sequencer takes the RAM after it.
      - ``window``, table write just before the frame completes
 
 The review found these parts sound: the scoring slot budget, the register-file
